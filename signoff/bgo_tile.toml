@@ -1,0 +1,17 @@
+include = "signoff/bgo_tile.limits.toml"
+design = "designs/bgo_tile.json"
+
+[files]
+synth = "build/bgo_tile/synth.v"
+odb = "build/bgo_tile/final.odb"
+gds = "build/bgo_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/bgo_tile.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/bgo_tile.sdc"]
+vars = { MODE = "shift" }
