@@ -132,8 +132,9 @@ Factor step
 
 The factor step reads G from the running Gram (upper triangle only), writes R
 and X to the factor memory, and loads X into the tiles. It sets X_VALID when X
-has been loaded. A pivot that is not positive sets NOT_PD and the step
-completes in its usual time. The step takes at most 1,500 cycles of ``clk``,
+has been loaded, also when a pivot was not positive. A pivot that is not
+positive (a subnormal pivot is read as zero) sets NOT_PD, and the step
+completes in its usual time and loads the X that it computed. The step takes at most 1,500 cycles of ``clk``,
 counted from the cycle after the last beat of the Gram pass was accepted (or,
 in a command without GRAM, the cycle after acceptance) to the cycle in which
 the first beat of the apply pass is accepted, provided that beat is offered.
@@ -239,6 +240,9 @@ command when it is accepted. Bits 31:16 are read as 0 and ignored on write.
    * - 4
      - CLEAR
      - the Gram pass starts a new running Gram
+   * - 31:5
+     -
+     - ignored
 
 .. list-table:: STATUS
    :header-rows: 1
