@@ -1,0 +1,3 @@
+`verilator_config
+lint_off -file "*asap7sc7p5t_SEQ_RVT_TT_220101.v"
+lint_off -rule UNUSEDPARAM -file "*/bgo_pkg.sv"
