@@ -96,7 +96,8 @@ A CTRL write is refused with an ERROR response, and has no effect, when
 * it sets none of GRAM, FACTOR and APPLY, or sets SELF or CLEAR without GRAM,
 * it sets APPLY without FACTOR while X_VALID is clear (no X has been loaded
   since the compute domain was last reset),
-* the compute domain is in reset, or enters reset before the write completes.
+* the compute domain is in reset, or enters reset before it has answered the
+  write (see Resets for the exact window).
 
 Gram pass
 ~~~~~~~~~
@@ -299,8 +300,8 @@ w. The matrices are stored row by row, two elements to a memory word, element
      - not used by the engine, readable and writable
 
 A window access is accepted only while no command is busy. An access while a
-command is busy, or when the compute domain is in reset or enters reset before
-the access completes, gets an ERROR response and has no effect. A window access
+command is busy gets an ERROR response and has no effect. An access that meets
+a reset of the compute domain ends as the section Resets says. A window access
 crosses to the ``clk`` domain and completes in about 6 to 12 ``hclk`` cycles.
 A window write changes only the addressed 32 bits. The factor step reads only
 the upper triangle of G (i <= k) and writes every entry of R and X, with +0
@@ -329,6 +330,16 @@ taken as usual.
 Each reset reaches the other domain through a synchronizer of its own. Both
 ends of every crossing, with their held data, are cleared while either domain
 is in reset.
+
+A CTRL write or window access that is outstanding when the compute domain
+enters reset ends with ERROR, unless the compute domain had already answered
+it. The ``hclk`` side sees the compute domain's reset at most 3 ``hclk``
+cycles after the domain enters it, so an access may still complete with the
+compute domain's answer (OKAY) up to 3 ``hclk`` cycles after that edge, and
+never later. A command accepted in this way is ended by the reset like any
+running command, and BUSY reads 0 once the reset is seen. A window write that
+ends with ERROR because of a compute reset may already have changed the
+factor memory, since the memory is not reset.
 
 .. list-table:: effect of each reset
    :header-rows: 1
