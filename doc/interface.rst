@@ -373,7 +373,9 @@ handshake on both sides and the pipelines.
 Stream framing across a reset. The fabric source and the SpMM source must
 abandon any partly sent row or packet when ``rst_n`` is asserted and restart at
 the first beat of a new packet. The Q sink must drop an unfinished Q packet when
-``rst_n`` is asserted and take the next beat as the first of a new packet. The
+``rst_n`` is asserted, together with any beat that it takes while ``rst_n`` is
+low (up to two beats before the domain enters reset), and take the next beat as
+the first of a new packet. The
 engine itself discards nothing after a reset: the first beat it takes is the
 first beat of a packet.
 

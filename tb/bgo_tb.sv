@@ -356,6 +356,8 @@ module bgo_tb;
   function automatic void sink_take(logic [63:0] data, logic last);
     int beats;
     logic [63:0] expected;
+    // a beat taken while rst_n is low belongs to the packet that the reset ends
+    if (!rst_n) return;
     if (qp_rows.size() == 0) begin
       fail($sformatf("Q beat 0x%016h (tlast %0d) sent with no Q packet outstanding", data, last));
       return;
