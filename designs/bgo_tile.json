@@ -5,6 +5,7 @@
     "rtl/bgo_clock_gate.sv",
     "rtl/bgo_csa.sv",
     "rtl/bgo_lzc.sv",
+    "rtl/bgo_compound_add.sv",
     "rtl/bgo_fma.sv",
     "rtl/bgo_regfile.sv",
     "rtl/bgo_lane.sv",

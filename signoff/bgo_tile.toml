@@ -15,3 +15,11 @@ vars = { MODE = "func" }
 name = "shift"
 sdc = ["flow/constraints/bgo_tile.sdc"]
 vars = { MODE = "shift" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
