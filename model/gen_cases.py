@@ -224,7 +224,7 @@ def special():
     assert case.engine.status & NOT_PD
 
     # special values in an apply pass
-    case.command(GRAM | SELF | CLEAR | FACTOR, 16, 0, w=random_rows(rng, 16), clean=True)
+    result = case.command(GRAM | SELF | CLEAR | FACTOR, 16, 0, w=random_rows(rng, 16), clean=True)
     a = random_rows(rng, 8)
     set_element(a, 0, 0, 0x7F800000)
     set_element(a, 1, 3, 0xFF800000)
@@ -237,6 +237,28 @@ def special():
     set_element(a, 7, 1, 0x7F800000)
     set_element(a, 7, 2, 0xFF800000)
     case.command(APPLY, 0, 8, a=a)
+
+    # signed zeros that every product of column k turns into -0, so Q[r][k] is
+    # -0 only if the first term starts from -0
+    a = []
+    for row in range(16):
+        column = row // 2
+        for j in range(8):
+            negative_x = result.x[j][column] >> 31 if j <= column else 0
+            a.append(POS_ZERO if negative_x else NEG_ZERO)
+    case.command(APPLY, 0, 16, a=a)
+
+    # near cancellation: the second row of each parity cancels the first to
+    # between 1 and 48 bits, so every accumulator renormalises a short residual
+    v = random_rows(rng, 2)
+    w = random_rows(rng, 2)
+    v_steps = (0, 1, 1 << 5, 1 << 10, 1 << 15, 1 << 18, 1 << 20, 1 << 22)
+    w_steps = (0, 3, 1 << 7, 1 << 12, 1 << 16, 1 << 19, 1 << 21, 5)
+    v += [word ^ 0x80000000 for word in v[:8]]
+    v += [(word + v_steps[column]) ^ 0x80000000 for column, word in enumerate(v[8:16])]
+    w += [word + w_steps[column] for column, word in enumerate(w[:8])]
+    w += [word + w_steps[7 - column] for column, word in enumerate(w[8:16])]
+    case.command(GRAM | CLEAR, 4, 0, v=v, w=w)
 
     # subnormal and infinite entries of a preloaded Gram
     g = self_gram(random_rows(rng, 16))

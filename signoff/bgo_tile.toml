@@ -23,3 +23,9 @@ model = ["tb/macros/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/macros/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are swapped in and stitched by the layout scripts; the RTL declares the ports with outputs tied low"

@@ -40,3 +40,9 @@ reason = "the compute reset is asserted asynchronously and passes bgo_reset_sync
 scheme = "synchroniser"
 from = ["hresetn"]
 reason = "the fabric reset reaches the compute domain through its own two-flop synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are swapped in and stitched by the layout scripts; the RTL declares the ports with outputs tied low"
