@@ -416,7 +416,8 @@ supply straps end on M6.
 The top is two rows of four tiles with the feeder spine between them, running
 west to east. Tiles 0 to 3 form the north row from west to east, tiles 4 to 7
 the south row, mirrored (MX) so that their pin edges face the spine. Channels
-between tiles are 8 um, and 4 um of clearance is left at each die edge. The
+between tiles are 8 um (at most 10 um), and 4 um of clearance is left at each
+die edge. The
 spine is 50 um high, set by the 42 um SRAMs with a 4 um halo above and below.
 With 80 um tiles the die is 4 x 80 + 3 x 8 + 2 x 4 = 352 um wide and
 2 x 80 + 50 + 2 x 4 = 218 um high. The final figures follow from the measured
@@ -442,6 +443,13 @@ tile outline and are recorded with the runs.
 North-edge nets cross the north tile row on M7. The top routes signals on M1 to
 M7. Its supply straps are on M8 and M9 over the whole die, joined by via stacks
 to the cell rails, to the SRAMs' M4 pins and to the tiles' M6 straps.
+
+Threshold voltages
+------------------
+
+LVT cells may be used without restriction. SLVT cells are at most 25% of the
+standard cells at each level, counted without fill, tap and decap cells. The
+first flavour named to synthesis gives the flip-flops and clock buffers.
 
 Power and IR drop
 -----------------

@@ -226,7 +226,9 @@ module bgo_fma (
 
   always_ff @(posedge clk1) begin
     if (in_valid) begin
-      s1_rows <= level4;
+      s1_rows[0] <= level4[0];
+      s1_rows[1] <= level4[1];
+      s1_rows[2] <= level4[2];
       s1_c_man <= c_man;
       s1_c_shift <= c_shift;
       s1_exp_base <= exp_base;

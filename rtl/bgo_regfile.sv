@@ -54,8 +54,10 @@ module bgo_regfile #(
 
   // x entries
   for (genvar e = X_BASE; e < ENTRIES; e++) begin : g_x_entry
-    assign entry_enable[e] = load_enable && load_addr == 3'(e - X_BASE);
-    assign entry_next[e] = load_data;
+    always_comb begin
+      entry_enable[e] = load_enable && load_addr == 3'(e - X_BASE);
+      entry_next[e] = load_data;
+    end
   end
 
   // entry flops, one clock gate each
