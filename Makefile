@@ -1,0 +1,157 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+PYTHON_EXE ?= python3
+
+# every tool run is pinned to 8 threads, so that runs repeat
+THREADS := 8
+OPENROAD := openroad -no_init -threads $(THREADS) -exit
+
+# The platform overwrites DONT_USE_CELLS in its own config, so the list is given on make's command line.
+# DFFHQx4 has no scan twin, and leaving it out maps every flop to DFFHQN.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(THREADS) FLOW_VARIANT=base \
+  DONT_USE_CELLS="$(SYNTH_DONT_USE)"
+
+RTL := $(wildcard rtl/*.sv)
+STAGE_SCRIPTS := flow/scripts/load.tcl
+
+.PHONY: all tile top synth-tile synth-top abstract-tile ci-flow check-floorplan-tile check-floorplan-top \
+  timing-tile timing-top images clean-tile clean-top
+
+all: tile top
+tile: build/bgo_tile/placed.odb
+top: build/bgo_top/placed.odb
+
+# synthesis, by ORFS
+# ORFS remakes the netlist only when the level's own files change, and the copy keeps its time, so the
+# stages after it run again only then.
+build/%/synth.v: flow/%/config.mk flow/constraints/%.sdc $(RTL)
+	mkdir -p build/$*
+	$(ORFS) DESIGN_CONFIG=flow/$*/config.mk WORK_HOME=build/$*/synth synth 2>&1 | tee build/$*/synth.log
+	cp -p build/$*/synth/results/asap7/$*/base/1_2_yosys.v $@
+	cp -p build/$*/synth/reports/asap7/$*/base/synth_stat.txt build/$*/synth_stat.txt
+
+build/bgo_top/synth.v: build/bgo_tile/bgo_tile.lef build/bgo_tile/bgo_tile_slow.lib build/bgo_tile/bgo_tile_fast.lib
+
+# own stages, each from the previous stage's database
+# stage LEVEL, OUTPUT, INPUT (netlist or a stage), SCRIPT
+define stage
+build/$(1)/$(2).odb: $(if $(filter netlist,$(3)),build/$(1)/synth.v,build/$(1)/$(3).odb) \
+    flow/scripts/$(4).tcl flow/constraints/$(1).sdc $(STAGE_SCRIPTS)
+	LEVEL=$(1) STAGE_INPUT=$(3) $(OPENROAD) flow/scripts/$(4).tcl 2>&1 | tee build/$(1)/$(4).log
+endef
+
+$(eval $(call stage,bgo_tile,floorplan,netlist,floorplan))
+$(eval $(call stage,bgo_tile,scan,floorplan,scan))
+$(eval $(call stage,bgo_tile,pins,scan,pins))
+$(eval $(call stage,bgo_tile,taps,pins,taps))
+$(eval $(call stage,bgo_tile,pdn,taps,pdn))
+$(eval $(call stage,bgo_tile,global_place,pdn,global_place))
+$(eval $(call stage,bgo_tile,placed,global_place,detail_place))
+
+$(eval $(call stage,bgo_top,floorplan,netlist,floorplan))
+$(eval $(call stage,bgo_top,scan,floorplan,scan))
+$(eval $(call stage,bgo_top,pins,scan,pins))
+$(eval $(call stage,bgo_top,macros,pins,macros))
+$(eval $(call stage,bgo_top,taps,macros,taps))
+$(eval $(call stage,bgo_top,pdn,taps,pdn))
+$(eval $(call stage,bgo_top,global_place,pdn,global_place))
+$(eval $(call stage,bgo_top,placed,global_place,detail_place))
+
+# stage targets by level
+synth-tile: build/bgo_tile/synth.v
+synth-top: build/bgo_top/synth.v
+$(foreach stage,floorplan scan pins taps pdn global_place,\
+  $(eval $(subst _,-,$(stage))-tile: build/bgo_tile/$(stage).odb))
+$(foreach stage,floorplan scan pins macros taps pdn global_place,\
+  $(eval $(subst _,-,$(stage))-top: build/bgo_top/$(stage).odb))
+place-tile: build/bgo_tile/placed.odb
+place-top: build/bgo_top/placed.odb
+.PHONY: floorplan-tile scan-tile pins-tile taps-tile pdn-tile global-place-tile place-tile \
+  floorplan-top scan-top pins-top macros-top taps-top pdn-top global-place-top place-top
+
+# tile views for the top: the layout view, and a timing view per corner, each written in a session of
+# its own so that no corner's clock-to-output leaks into another's view
+abstract-tile: build/bgo_tile/bgo_tile.lef build/bgo_tile/bgo_tile_slow.lib build/bgo_tile/bgo_tile_fast.lib
+
+build/bgo_tile/bgo_tile.lef build/bgo_tile/bgo_tile_slow.lib &: build/bgo_tile/placed.odb flow/scripts/abstract.tcl
+	LEVEL=bgo_tile STAGE_INPUT=placed CORNERS=slow $(OPENROAD) flow/scripts/abstract.tcl 2>&1 \
+	  | tee build/bgo_tile/abstract_slow.log
+
+build/bgo_tile/bgo_tile_fast.lib: build/bgo_tile/placed.odb flow/scripts/abstract.tcl
+	LEVEL=bgo_tile STAGE_INPUT=placed CORNERS=fast $(OPENROAD) flow/scripts/abstract.tcl 2>&1 \
+	  | tee build/bgo_tile/abstract_fast.log
+
+# placed timing in each sign-off mode, one session a mode
+timing-tile timing-top: timing-%: build/bgo_%/placed.odb flow/scripts/report_timing.tcl
+	for mode in func shift; do \
+	  LEVEL=bgo_$* STAGE_INPUT=placed SIGNOFF_MODE=$$mode $(OPENROAD) flow/scripts/report_timing.tcl 2>&1 \
+	    | tee build/bgo_$*/timing_$$mode.log; \
+	done
+
+# floorplan and scan targets, on the placed database
+check-floorplan-tile: build/bgo_tile/placed.odb
+	LEVEL=bgo_tile CHECK_STAGE=placed $(OPENROAD) flow/scripts/check_floorplan.tcl 2>&1 \
+	  | tee build/bgo_tile/check_floorplan.log
+
+check-floorplan-top: build/bgo_top/placed.odb
+	LEVEL=bgo_top CHECK_STAGE=placed $(OPENROAD) flow/scripts/check_floorplan.tcl 2>&1 \
+	  | tee build/bgo_top/check_floorplan.log
+
+# CI: the tile through global placement. The stages stop on a constraint that matches nothing, an
+# unconstrained endpoint, an illegal macro or an open supply, and the floorplan check runs on the result.
+ci-flow: build/bgo_tile/global_place.odb
+	LEVEL=bgo_tile CHECK_STAGE=global_place $(OPENROAD) flow/scripts/check_floorplan.tcl 2>&1 \
+	  | tee build/bgo_tile/check_floorplan.log
+
+# layout pictures of the placed levels, cells coloured by module
+images: doc/images/bgo_tile_placed.png doc/images/bgo_top_placed.png
+
+doc/images/%_placed.png: build/%/placed.odb flow/scripts/image.tcl flow/scripts/image.py
+	LEVEL=$* $(OPENROAD) flow/scripts/image.tcl
+	$(PYTHON_EXE) flow/scripts/image.py build/$*/placed_boxes.txt $@
+
+clean-tile:
+	rm -rf build/bgo_tile
+clean-top:
+	rm -rf build/bgo_top
+
+# verification
+SIGNOFF_JOBS ?= 12
+
+.PHONY: test ci test-model test-unit test-bench test-mutants test-checks early-tile early-top
+
+test-model:
+	python3 -m unittest discover -s model
+	python3 model/gen_cases.py --check
+
+test-unit:
+	tb/unit/arith_tb_run.sh
+	tb/unit/tile_tb_run.sh
+	tb/unit/factor_tb_run.sh
+	tb/unit/ahb_cdc_tb_run.sh
+
+test-bench:
+	signoff run signoff/bgo_top.toml --only lock,design,bench,coverage --out build/signoff-ci/bgo_top -j $(SIGNOFF_JOBS)
+	signoff run signoff/bgo_tile.toml --only lock,design,bench --out build/signoff-ci/bgo_tile -j $(SIGNOFF_JOBS)
+
+test-mutants:
+	signoff run signoff/bgo_top.toml --only mutants --out build/signoff-ci/bgo_top-mutants -j $(SIGNOFF_JOBS)
+
+test-checks:
+	flow/checks/fourstate.sh
+	flow/checks/lanes1.sh
+
+early-tile: build/bgo_tile/global_place.odb
+	signoff run signoff/bgo_tile.toml --early build/bgo_tile/global_place.odb --out build/signoff-ci/bgo_tile-early -j $(SIGNOFF_JOBS)
+
+early-top: build/bgo_top/synth.v
+	signoff run signoff/bgo_top.toml --early build/bgo_top/synth.v --out build/signoff-ci/bgo_top-early -j $(SIGNOFF_JOBS)
+
+test: test-model test-unit test-bench test-mutants test-checks
+
+ci: test ci-flow early-tile early-top
