@@ -29,3 +29,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in and stitched by the layout scripts; the RTL declares the ports with outputs tied low"
+
+# 30% of the period inside the tile, 70% on the spine
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.875]
+output_ns = [0.0, 0.875]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
