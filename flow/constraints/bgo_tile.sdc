@@ -1,0 +1,64 @@
+# modes: func and shift for sign-off, flow (scan_en free) for implementation
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+set period [expr {$mode eq "shift" ? 10000 : 1250}]
+
+# compute clock
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 38 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# test controls
+# The flow times scan_en as an ordinary input, so that hold repair also covers the shift paths, and holds
+# test_mode low as in functional use.
+if {$mode eq "func" || $mode eq "flow"} {
+  set_case_analysis 0 [get_ports test_mode]
+} else {
+  set_case_analysis 1 [get_ports test_mode]
+}
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# drivers and loads
+# The block's timing views are written without a driving cell, because write_timing_model would
+# count it into every arc.
+if {![info exists ::writing_views] || !$::writing_views} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# spine interface, 70% of the period outside the tile
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set spine_inputs [get_ports {rst_n tile_id[*] op_a[*] op_b[*] op_ctl[*] ld_en ld_addr[*] rd_en rd_addr[*]}]
+set_input_delay {*}$outside -max 875 $spine_inputs
+set_input_delay {*}$outside -min 0 $spine_inputs
+
+set spine_outputs [get_ports {res_valid res_data[*]}]
+set_output_delay {*}$outside -max 875 $spine_outputs
+set_output_delay {*}$outside -min 0 $spine_outputs
+
+# test interface, half the period outside the tile
+# The top's own scan_en tree takes part of that half, so the budget is wider than the functional one.
+set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$outside -max [expr {$period / 2}] $test_inputs
+set_input_delay {*}$outside -min 0 $test_inputs
+
+set test_outputs [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max [expr {$period / 2}] $test_outputs
+set_output_delay {*}$outside -min 0 $test_outputs

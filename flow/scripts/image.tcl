@@ -1,0 +1,34 @@
+set level $::env(LEVEL)
+read_db build/$level/placed.odb
+
+# outline, blocks and cells by module, in microns, for the picture
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set out [open build/$level/placed_boxes.txt w]
+proc box_line {kind box} {
+  global dbu
+  return [format "%s %.3f %.3f %.3f %.3f" $kind [expr {double([$box xMin]) / $dbu}] \
+    [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+puts $out [box_line die [$block getDieArea]]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    puts $out [box_line block [$inst getBBox]]
+  } elseif {![string match TAPCELL* [$master getName]]} {
+    set path [lsearch -all -inline -not [lrange [split [string map {\\ ""} [$inst getName]] /] 0 end-1] *_gate]
+    set module [expr {[llength $path] ? [lindex $path 0] : "top"}]
+    puts $out [box_line $module [$inst getBBox]]
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      puts $out [box_line pin $box]
+    }
+  }
+}
+close $out

@@ -1,0 +1,55 @@
+Flow checks on bad inputs
+=========================
+
+Each check that the flow makes was run once on a copy of the flow or of a
+database with one fault planted, in a scratch folder of the build area, and
+stopped the run with a non-zero exit. The real flow and databases were not
+touched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - planted fault
+     - stage run
+     - tool's lines
+   * - SDC name that matches nothing
+     - ``rd_adr`` added to the tile's spine inputs
+     - ``global_place.tcl``
+     - ``[WARNING STA-0366] port 'rd_adr' not found.``, then the stage stops on it
+   * - unconstrained endpoint
+     - both output delays of ``res_valid`` and ``res_data`` removed
+     - ``global_place.tcl``
+     - ``constraints: 33 unconstrained or unclocked items, first {res_data[0]} ...``
+   * - one-sided port delay
+     - only the ``-max`` output delay of ``res_valid`` and ``res_data`` removed
+     - ``check_constraints`` on the tile
+     - ``constraints: 33 ..., first {res_data[0] (no -max delay)} ...``
+   * - open supply pin
+     - VDD of ``u_regfile/g_entry[3].u_gate/u_icg`` disconnected after global_connect
+     - ``pdn.tcl``
+     - ``pdn: 1 supply pins open, first {u_regfile/g_entry\[3\].u_gate/u_icg/VDD}``
+   * - macro overlap
+     - ``u_mem_q_1`` moved onto ``u_mem_q_0`` in the top's grid database
+     - ``global_place.tcl``
+     - ``macros: u_mem_q_0/u_macro overlaps u_mem_q_1/u_macro``
+   * - floorplan check, pin side
+     - tile pin ``op_a[5]`` moved to the north edge
+     - ``check_floorplan.tcl``
+     - ``FAIL: 206 ports * on the south edge ..., misplaced: {op_a[5]}``
+   * - floorplan check, mirroring
+     - ``u_tile_5`` placed R0 in the top's placed database
+     - ``check_floorplan.tcl``
+     - ``FAIL: u_tile_5 R0 at (94.128, 4.000), expected MX at y 4.000``
+
+The one-sided delay case was found by this probe: with only the ``-max`` delay
+removed, check_setup passed, because the port still had a delay. The check now
+reads the constraints back (write_sdc) and wants both sides on every port.
+
+The open-supply case also showed that check_power_grid stops a stage on an
+unconnected block: a tile grid that left the north tiles' VDD open failed with
+``PSM-0069`` (see top-02).
+
+Not planted: a macro outside the die (the same check), and a fault in the scan
+chains, which are not stitched yet, so the floorplan check reports them as
+skipped.
