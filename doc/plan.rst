@@ -461,3 +461,78 @@ die's bumps, each rail on a 50 um grid, taken as points on the M9 straps under
 each 16 um bump pad. Each 256x64 macro is taken at 3 mW and the 128x64 macro at
 2 mW. The four staging macros draw 12 mW in about 2,800 um², so the fabric
 staging and Q macro pairs stand at least one bump pitch apart.
+
+Verification
+------------
+
+The reference model (``model/``) computes every operation exactly with
+integers and rounds once, and writes the expected results of each bench case
+into ``tests/cases/``. The top-level bench ``tb/bgo_tb.sv`` drives the ports
+only and compares the Gram, R and X (read back through the window), every Q
+row and the status bits with the model. Its runs are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - content
+   * - ``workload``
+     - 256 Gram rows, factor step and 256 apply rows at full rate; prints the
+       throughput and factor-step figures
+   * - ``stalls``, ``self``, ``sizes``, ``tlast``
+     - random gaps on every port; SELF and accumulation; passes of 0, 1, 2, 7
+       and 130 rows after an apply pass; early and late TLAST in both passes
+   * - ``special``
+     - zeros, subnormals, infinities and NaNs, a Gram that is not positive
+       definite, apply terms that are all -0, near cancellation
+   * - ``window``
+     - registers, errors and sizes, factor step alone on a preloaded Gram,
+       refused commands
+   * - ``backpressure``
+     - ``m_axis_`` held until the Q buffer is full, then released in bursts
+   * - ``reset_compute``, ``reset_fabric``, ``reset_both``
+     - each reset alone in mid-traffic and at its minimum length, swept over
+       every cycle of a crossing transfer, both together from a random start,
+       and accesses in the first cycle after each reset
+
+Every run asserts that no handshake completes on a stream port while the
+compute domain is in reset, and that no control output is unknown after reset.
+The same bench runs on a one-lane build (``flow/checks/lanes1.sh``).
+
+Unit benches under ``tb/unit/`` test the FMA and the divider against exact
+vectors, the tile's micro-op timing, the factor unit against the model, and
+the AHB-Lite block with the crossings under reset sweeps.
+
+The sign-off command judges each level. The scripts in ``flow/checks`` cover
+the targets that it does not measure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - measures
+     - limit
+   * - ``fourstate.sh``
+     - unknown values on control outputs after reset, RTL in Icarus
+     - none in 600 cycles
+   * - ``lanes1.sh``
+     - every bench run on a one-lane build
+     - all pass
+   * - ``vt_share.tcl``
+     - SLVT share of standard cells at a level
+     - 25%
+   * - ``tile_outline.tcl``
+     - tile utilization and aspect ratio, channels at the top
+     - 52%, 1 to 1.2, 10 um
+   * - ``clock_insertion.tcl``
+     - insertion delay from ``clk`` to every flip-flop, tiles included
+     - 595 ps
+   * - ``flat_timing.tcl``
+     - setup and hold across the hierarchy, register-file slack in each tile
+     - no violation
+   * - ``ir_sum.py``
+     - tile and top static drop added on each rail
+     - 3%
+   * - ``scan_shift.sh``
+     - a pattern through every scan chain of the final netlists
+     - no mismatch
