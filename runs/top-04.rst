@@ -17,6 +17,7 @@ levels' SDCs changed alike.
 
 Power recovery then resized 3,789 cells and turned 94 failing endpoints into
 2,415 (TNS from -3.4 ns to -238.6 ns), because with setup failing it slows every
-path down to the worst slack. The stage now runs it only when setup is met.
+path down to the worst slack. It was first limited to runs that meet setup, and
+later taken out of placement (tile-08).
 
 The run was stopped in its second repair, so it has no placed figures.

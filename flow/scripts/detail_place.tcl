@@ -1,9 +1,13 @@
 source flow/scripts/load.tcl
 
 # legalization, slew and capacitance repair of the legal placement, and legalization of its buffers
+# repair_design passes over a net that holds a constant, so the case analysis on test_mode is lifted
+# while it runs, and the net gets its buffers.
 detailed_placement
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

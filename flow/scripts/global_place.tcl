@@ -16,12 +16,6 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
 
-# leakage, by sizing down and swapping threshold voltage where slack allows
-# With setup still failing, power recovery slows every path down to the worst slack, so it is left out.
-if {[sta::worst_slack_cmd max] >= 0} {
-  repair_timing -recover_power 100
-}
-
 # SLVT share
 # Synthesis leaves about a third of the cells in SLVT. Those with the most slack go to LVT, their footprint
 # twin, until at most 22% of the cells are SLVT, which leaves room for the repairs after placement.

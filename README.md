@@ -28,12 +28,12 @@ Figures come from commit `HEAD_COMMIT` and the runs named in the last column
 | bench runs | all pass | 11 of 11 (and 11 of 11 at LANES = 1) | `signoff --only bench`, `lanes1.sh` |
 | mutants | 26 of 30, 14 of 20 control | pass | `signoff --only mutants` |
 | coverage | 90% lines and branches | pass | `signoff --only coverage` |
-| cells | about 241,000 | TILE_CELLS a tile, TOP_CELLS at the top, TOTAL_CELLS in all | tile-05, TOP_RUN |
-| tile outline | 1:1 to 1.2:1 at 52% | 82.08 x 74.79 um (1.097), 51.9% | tile-05 |
-| die | from the tile outline | 360.72 x 207.63 um, channels 8 um | TOP_RUN |
-| placed WNS, tile | within 62 ps of zero | TILE_WNS | tile-05 |
-| placed WNS, top | within 62 ps of zero | TOP_WNS | TOP_RUN |
-| SLVT share | at most 25% | tile 22.0%, top TOP_SLVT | `flow/checks/vt_share.tcl` |
+| cells | about 241,000 (estimate) | 23,875 a tile, 31,926 at the top, 222,926 in all | tile-09, top-07 (`runs/cells.rst`) |
+| tile outline | 1:1 to 1.2:1 at 52% | 82.08 x 74.79 um (1.097), 51.9% | tile-09, `flow/checks/tile_outline.tcl` |
+| die | from the tile outline | 360.72 x 207.63 um, widest channel 8.02 um | top-07, `tile_outline.tcl` |
+| placed WNS, tile | within 62 ps of zero | +228 ps (functional paths; +0.7 ps with the flow's free scan enable) | tile-09 |
+| placed WNS, top | within 62 ps of zero | +221.7 ps | top-07 |
+| SLVT share | at most 25% | tile 22.0%, top 16.8% | tile-09, top-07 |
 | four-state reset | no unknown control output | pass | `flow/checks/fourstate.sh` |
 | clock insertion | 595 ps | open (no tree yet) | |
 | hold at SS and FF, routed timing | no violation | open | |
