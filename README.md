@@ -16,7 +16,7 @@ routing, GDS and the full `signoff` runs are open.
 
 ## Targets and results
 
-Figures come from commit `HEAD_COMMIT` and the runs named in the last column
+Figures come from commit `8729c62` and the runs named in the last column
 (records in `runs/`). Placed timing is at SS with ideal clocks, 5% derate and
 38 ps of setup uncertainty.
 
