@@ -270,7 +270,7 @@ of a change. A host that has seen its CTRL write complete with OKAY reads BUSY
 as 1 until the command has ended.
 
 A CTRL write completes (HREADYOUT high) only after the compute domain has
-accepted or refused the command, typically in 4 to 8 ``hclk`` cycles.
+accepted or refused the command, in 7 to 11 ``hclk`` cycles (unit bench of the crossings).
 
 Factor memory window
 ~~~~~~~~~~~~~~~~~~~~
@@ -302,7 +302,7 @@ w. The matrices are stored row by row, two elements to a memory word, element
 A window access is accepted only while no command is busy. An access while a
 command is busy gets an ERROR response and has no effect. An access that meets
 a reset of the compute domain ends as the section Resets says. A window access
-crosses to the ``clk`` domain and completes in about 6 to 12 ``hclk`` cycles.
+crosses to the ``clk`` domain and completes in 7 to 27 ``hclk`` cycles (unit bench of the crossings).
 A window write changes only the addressed 32 bits. The factor step reads only
 the upper triangle of G (i <= k) and writes every entry of R and X, with +0
 below the diagonal. A Gram pass writes every entry of G.
