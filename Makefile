@@ -76,7 +76,12 @@ place-top: build/bgo_top/placed.odb
 
 # tile views for the top: the layout view, and a timing view per corner, each written in a session of
 # its own so that no corner's clock-to-output leaks into another's view
-abstract-tile: build/bgo_tile/bgo_tile.lef build/bgo_tile/bgo_tile_slow.lib build/bgo_tile/bgo_tile_fast.lib
+abstract-tile: build/bgo_tile/bgo_tile.lef build/bgo_tile/bgo_tile_slow.lib build/bgo_tile/bgo_tile_typical.lib \
+  build/bgo_tile/bgo_tile_fast.lib
+
+build/bgo_tile/bgo_tile_typical.lib: build/bgo_tile/placed.odb flow/scripts/abstract.tcl
+	LEVEL=bgo_tile STAGE_INPUT=placed CORNERS=typical $(OPENROAD) flow/scripts/abstract.tcl 2>&1 \
+	  | tee build/bgo_tile/abstract_typical.log
 
 build/bgo_tile/bgo_tile.lef build/bgo_tile/bgo_tile_slow.lib &: build/bgo_tile/placed.odb flow/scripts/abstract.tcl
 	LEVEL=bgo_tile STAGE_INPUT=placed CORNERS=slow $(OPENROAD) flow/scripts/abstract.tcl 2>&1 \

@@ -26,9 +26,9 @@ model = ["tb/macros/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "bgo_tile"
-lef = "build/bgo_tile/views/bgo_tile.lef"
+lef = "build/bgo_tile/bgo_tile.lef"
 gds = "build/bgo_tile/final.gds"
-lib = { slow = "build/bgo_tile/views/bgo_tile_ss.lib", typical = "build/bgo_tile/views/bgo_tile_tt.lib", fast = "build/bgo_tile/views/bgo_tile_ff.lib" }
+lib = { slow = "build/bgo_tile/bgo_tile_slow.lib", typical = "build/bgo_tile/bgo_tile_typical.lib", fast = "build/bgo_tile/bgo_tile_fast.lib" }
 
 [[crossing]]
 scheme = "reset"

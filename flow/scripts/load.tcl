@@ -18,7 +18,7 @@ if {[info exists ::env(CORNERS)]} {
 define_corners {*}$corners
 set lib_dir $platform/lib/NLDM
 foreach corner $corners {
-  set process [dict get {slow SS fast FF} $corner]
+  set process [dict get {slow SS typical TT fast FF} $corner]
   foreach vt $vts {
     foreach group {AO_211120.lib.gz INVBUF_220122.lib.gz OA_211120.lib.gz SIMPLE_211120.lib.gz SEQ_220123.lib} {
       lassign [split $group _] name date
