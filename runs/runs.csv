@@ -1,0 +1,18 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
+tile-01,bgo_tile,detailed placement,-1.5,-25.2,-11.7,not routed,not routed,3061,21368,uncommitted
+tile-02,bgo_tile,detailed placement,58.4,0.0,-11.7,not routed,not routed,3038,21587,uncommitted
+tile-03,bgo_tile,synthesis (failed),,,,,,,,uncommitted
+tile-04,bgo_tile,detailed placement,107.4,0.0,-11.7,not routed,not routed,3134,22397,uncommitted
+tile-05,bgo_tile,detailed placement,112.1,0.0,-11.7,not routed,not routed,3134,22395,uncommitted
+tile-06,bgo_tile,detailed placement,112.1,0.0,-11.7,not routed,not routed,3134,22395,uncommitted
+tile-07,bgo_tile,detailed placement,81.1,0.0,-11.7,not routed,not routed,3123,22629,uncommitted
+tile-08,bgo_tile,detailed placement,-2.7,-15.3,-11.7,not routed,not routed,3176,23875,uncommitted
+tile-09,bgo_tile,detailed placement,0.7,0.0,-11.7,not routed,not routed,3176,23875,8729c62
+top-01,bgo_top,macros (failed),,,,,,,,uncommitted
+top-02,bgo_top,power grid (failed),,,,,,,,uncommitted
+top-03,bgo_top,global placement (failed),,,,,,,,uncommitted
+top-04,bgo_top,global placement (stopped),-310.9,-3379.5,,not routed,not routed,,,uncommitted
+top-05,bgo_top,detailed placement,-79.4,-545.7,-16.0,not routed,not routed,,30915,uncommitted
+top-06,bgo_top,detailed placement,-6.3,-12.8,-9.7,not routed,not routed,4348,31145,uncommitted
+top-07,bgo_top,detailed placement,1.2,0.0,-16.5,not routed,not routed,4398,31926,8729c62
+top-08,bgo_top,detailed placement,1.2,0.0,-16.5,not routed,not routed,4400,31933,8729c62

@@ -17,7 +17,7 @@ routing, GDS and the full `signoff` runs are open.
 ## Targets and results
 
 Figures come from commit `8729c62` and the runs named in the last column
-(records in `runs/`). Placed timing is at SS with ideal clocks, 5% derate and
+(table `runs/runs.csv`, records in `runs/`; its WNS column is the flow's own figure with `scan_en` free). Placed timing is at SS with ideal clocks, 5% derate and
 38 ps of setup uncertainty.
 
 | target | limit | measured | run |
