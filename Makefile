@@ -35,7 +35,8 @@ build/%/synth.v: flow/%/config.mk flow/constraints/%.sdc $(RTL)
 	cp -p build/$*/synth/results/asap7/$*/base/1_2_yosys.v $@
 	cp -p build/$*/synth/reports/asap7/$*/base/synth_stat.txt build/$*/synth_stat.txt
 
-build/bgo_top/synth.v: build/bgo_tile/bgo_tile.lef build/bgo_tile/bgo_tile_slow.lib build/bgo_tile/bgo_tile_fast.lib
+build/bgo_top/synth.v: build/bgo_tile/bgo_tile.lef build/bgo_tile/bgo_tile_slow.lib build/bgo_tile/bgo_tile_typical.lib \
+  build/bgo_tile/bgo_tile_fast.lib
 
 # own stages, each from the previous stage's database
 # stage LEVEL, OUTPUT, INPUT (netlist or a stage), SCRIPT
