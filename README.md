@@ -53,6 +53,24 @@ sign-off check after placement. The project's own checks for insertion delay,
 flat timing, scan shift and the IR sum are written and fail until those
 databases exist.
 
+## Known weaknesses
+
+- Mutants pass their bars, with these survivors still owed a better test: a
+  clock gate's test enable (visible only in scan mode), the Q buffer's
+  skid-full compare, one leading-zero-counter node of a tile FMA, the SpMM
+  staging macro's write enable stuck at 1 (it overwrites only words already
+  read), the factor unit's pending-pivot flag, the crossing's held address
+  and the window wait in the control unit.
+- A CTRL or window access that the compute domain answered may complete with
+  that answer up to 3 `hclk` cycles after the compute domain enters reset, and a
+  window write that ends in ERROR because of that reset may have changed the
+  factor memory (interface document, Resets).
+- At the top's placement, `rd_addr[3]` and `rd_addr[4]` (one buffer to eight
+  tiles) still break the slew limit, and the M8 straps are missing over the
+  tiles, whose drop is not analysed (`runs/top-06.rst`, `runs/top-02.rst`).
+- The top synthesizes to 30,994 cells, 1.8 times the statement's estimate of
+  17,000 (`runs/cells.rst`).
+
 ## Use
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts
