@@ -220,6 +220,8 @@ doc/images/%_routed.png: build/%/final.gds flow/scripts/layout_image.py
 # sign-off of every level from a clean checkout, then the project's own checks
 # The own checks all run, and the target fails at the end if any of them failed.
 SIGNOFF_RUN_JOBS ?= 8
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which later runs are compared with
+SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-tile signoff-top own-checks
 # A level that fails sign-off leaves its status and lets the other runs and the own checks go on.
 signoff: signoff-tile signoff-top own-checks
@@ -228,11 +230,11 @@ signoff: signoff-tile signoff-top own-checks
 	done
 
 signoff-tile: build/bgo_tile/final.gds build/bgo_tile/final.odb
-	set +e; signoff run signoff/bgo_tile.toml -j $(SIGNOFF_RUN_JOBS) 2>&1 | tee build/signoff-bgo_tile.log; \
+	set +e; signoff run signoff/bgo_tile.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-bgo_tile.log; \
 	  echo $${PIPESTATUS[0]} > build/signoff-bgo_tile.status
 
 signoff-top: signoff-tile build/bgo_top/final.gds build/bgo_top/final.odb handoff
-	set +e; signoff run signoff/bgo_top.toml -j $(SIGNOFF_RUN_JOBS) 2>&1 | tee build/signoff-bgo_top.log; \
+	set +e; signoff run signoff/bgo_top.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-bgo_top.log; \
 	  echo $${PIPESTATUS[0]} > build/signoff-bgo_top.status
 
 own-checks: build/bgo_top/final.odb build/bgo_tile/final.odb

@@ -49,9 +49,14 @@ set spine_inputs [get_ports {rst_n tile_id[*] op_a[*] op_b[*] op_ctl[*] ld_en ld
 set_input_delay {*}$outside -max 875 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
 
+# Output hold budget: the top's registers that capture the tile's outputs are clocked later than the
+# tile's own registers, and the top's hold margin on those paths was thin (run top-20: +7.4 ps at FF in
+# sign-off, from u_tile_4 to res_q_data[150]; +4.2 ps in flat timing), with each ECO round's reroute
+# moving it by up to 15 ps. Each output therefore holds its data 20 ps past the tile's mean clock arrival.
+set output_hold_budget 20
 set spine_outputs [get_ports {res_valid res_data[*]}]
 set_output_delay {*}$outside -max 875 $spine_outputs
-set_output_delay {*}$outside -min 0 $spine_outputs
+set_output_delay {*}$outside -min [expr {-$output_hold_budget}] $spine_outputs
 
 # test interface
 # In shift mode the scan ports get half the period outside the tile. In the other modes they keep the
@@ -63,4 +68,4 @@ set_input_delay {*}$outside -min 0 $test_inputs
 
 set test_outputs [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -max $test_budget $test_outputs
-set_output_delay {*}$outside -min 0 $test_outputs
+set_output_delay {*}$outside -min [expr {-$output_hold_budget}] $test_outputs
