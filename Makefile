@@ -30,6 +30,9 @@ top: build/bgo_top/placed.odb
 # A stamp holds the checksums of a step's own files and is rewritten only when their content changes. The
 # steps depend on stamps rather than on the files, so that a fresh checkout, whose files all carry new
 # dates, reruns only the steps whose scripts, constraints or RTL changed.
+# Make takes a stamp that only a pattern rule names for an intermediate file and deletes it on exit, so
+# the next make would write it anew and rebuild everything after it. The stamps are kept.
+.PRECIOUS: build/%.sum
 .PHONY: FORCE
 build/%.sum: FORCE
 	@mkdir -p $(dir $@)
@@ -162,6 +165,25 @@ timing-tile timing-top: timing-%: build/bgo_%/placed.odb flow/scripts/report_tim
 	    | tee build/bgo_$*/timing_$$mode.log; \
 	done
 
+# timing of each stage from placement on, in both sign-off modes, one session a mode
+# The summary lines of every stage are gathered in build/LEVEL/stage_timing.txt.
+STAGES_bgo_tile := placed cts grt routed eco final
+STAGES_bgo_top := placed cts grt routed eco eco2 final
+.PHONY: stage-timing
+stage-timing: build/bgo_tile/stage_timing.txt build/bgo_top/stage_timing.txt
+
+build/%/stage_timing.txt: build/%/final.odb flow/scripts/stage_timing.tcl
+	mkdir -p build/$*/stage_timing
+	for stage in $(STAGES_$*); do \
+	  for mode in func shift; do \
+	    LEVEL=$* STAGE_INPUT=$$stage SIGNOFF_MODE=$$mode $(OPENROAD) flow/scripts/stage_timing.tcl \
+	      > build/$*/stage_timing/$${stage}_$$mode.log 2>&1; \
+	    grep -h '^stage_timing:' build/$*/stage_timing/$${stage}_$$mode.log; \
+	  done; \
+	done > $@.new
+	test $$(wc -l < $@.new) -eq $$(( $(words $(STAGES_$*)) * 2 ))
+	mv $@.new $@
+
 # floorplan and scan targets, on the placed database
 check-floorplan-tile: build/bgo_tile/placed.odb
 	LEVEL=bgo_tile CHECK_STAGE=placed $(OPENROAD) flow/scripts/check_floorplan.tcl 2>&1 \
@@ -189,20 +211,29 @@ clean-tile:
 clean-top:
 	rm -rf build/bgo_top
 
-# hand-off views of each level: GDS, LEF, Liberty at each corner, netlist, parasitics and constraints
+# hand-off views of each level: GDS, LEF, Liberty at each corner, netlist, parasitics, the constraints of
+# each sign-off mode as the timer holds them on the final database, and a manifest
+HANDOFF_COMMIT := $(shell git describe --always --dirty --abbrev=7)
+HANDOFF_RUN ?= handoff
 
 .PHONY: handoff
 handoff: $(foreach level,bgo_tile bgo_top,build/handoff/$(level)/.done)
 
 define handoff
 build/handoff/$(1)/.done: build/$(1)/final.gds build/$(1)/final.v build/$(1)/final.spef build/$(1)/$(1).lef \
-    build/$(1)/$(1)_slow.lib build/$(1)/$(1)_typical.lib build/$(1)/$(1)_fast.lib flow/constraints/$(1).sdc
+    build/$(1)/$(1)_slow.lib build/$(1)/$(1)_typical.lib build/$(1)/$(1)_fast.lib flow/constraints/$(1).sdc \
+    flow/scripts/handoff_sdc.tcl flow/scripts/handoff_manifest.py
+	rm -rf build/handoff/$(1)
 	mkdir -p build/handoff/$(1)
 	cp build/$(1)/final.gds build/handoff/$(1)/$(1).gds
 	cp build/$(1)/final.v build/handoff/$(1)/$(1).v
 	cp build/$(1)/final.spef build/handoff/$(1)/$(1).spef
 	cp build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib build/$(1)/$(1)_typical.lib build/$(1)/$(1)_fast.lib build/handoff/$(1)/
-	cp flow/constraints/$(1).sdc build/handoff/$(1)/$(1).sdc
+	for mode in func shift; do \
+	  LEVEL=$(1) STAGE_INPUT=final SIGNOFF_MODE=$$$$mode HANDOFF_SDC=build/handoff/$(1)/$(1)_$$$$mode.sdc \
+	    $$(OPENROAD) flow/scripts/handoff_sdc.tcl 2>&1 | tee build/$(1)/handoff_sdc_$$$$mode.log; \
+	done
+	$$(PYTHON_EXE) flow/scripts/handoff_manifest.py build/handoff/$(1) $$(HANDOFF_COMMIT) $$(HANDOFF_RUN)
 	touch $$@
 endef
 $(eval $(call handoff,bgo_tile))
@@ -211,8 +242,13 @@ $(eval $(call handoff,bgo_top))
 build/%/final.v build/%/final.spef: build/%/final.odb
 	@test -s $@
 
+# the final top with its cells coloured by module, small, for the README
+doc/images/bgo_top_modules.png: build/bgo_top/final.odb flow/scripts/image.tcl flow/scripts/image.py
+	LEVEL=bgo_top IMAGE_STAGE=final $(OPENROAD) flow/scripts/image.tcl
+	$(PYTHON_EXE) flow/scripts/image.py build/bgo_top/final_boxes.txt $@ 800 520
+
 # routed layout pictures, from the GDS
-routed-images: doc/images/bgo_tile_routed.png doc/images/bgo_top_routed.png
+routed-images: doc/images/bgo_tile_routed.png doc/images/bgo_top_routed.png doc/images/bgo_top_modules.png
 
 doc/images/%_routed.png: build/%/final.gds flow/scripts/layout_image.py
 	$(PYTHON_EXE) flow/scripts/layout_image.py $< $@
@@ -241,6 +277,10 @@ own-checks: build/bgo_top/final.odb build/bgo_tile/final.odb
 	mkdir -p build/checks; failed=0; \
 	sta -no_init -exit flow/checks/flat_timing.tcl 2>&1 | tee build/checks/flat_timing.log | grep -E '^(PASS|FAIL)' || failed=1; \
 	sta -no_init -exit flow/checks/clock_insertion.tcl 2>&1 | tee build/checks/clock_insertion.log | grep -E '^(PASS|FAIL)' || failed=1; \
+	CLOCK_CORNER=fast sta -no_init -exit flow/checks/clock_insertion.tcl 2>&1 | tee build/checks/clock_insertion_fast.log \
+	  | grep -E '^(PASS|FAIL)' || failed=1; \
+	$(PYTHON_EXE) flow/checks/tile_table.py build/checks/flat_timing.log build/checks/clock_insertion.log \
+	  build/checks/clock_insertion_fast.log > build/checks/tiles.rst || failed=1; \
 	flow/checks/scan_shift.sh || failed=1; \
 	flow/checks/fourstate.sh || failed=1; \
 	DESIGN=build/bgo_tile/final.odb openroad -no_init -exit flow/checks/vt_share.tcl 2>&1 | grep -E '^(PASS|FAIL)' || failed=1; \

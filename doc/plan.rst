@@ -193,6 +193,13 @@ Memories, clock gates and synchronizers sit behind the wrappers
 the accepted smaller build. The cell counts of the first synthesis and the
 choice of LANES are recorded in the runs.
 
+The statement estimates the top at about 17,000 cells. The top synthesizes
+to 30,773 cells, most of the excess in the feeder's V and W row
+registers and in the factor unit's own FMA and divider, so the top's planned
+size is taken as that measured count. The cell ceilings in the limits are
+twice each level's planned size, because synthesis settings alone move a count
+by half. The statement's cell counts are estimates and no limit.
+
 Tile
 ~~~~
 

@@ -8,7 +8,7 @@ proc setting {name default} {
 }
 
 proc spef {level} {
-  set file build/bgo_$level/final_slow.spef
+  set file build/bgo_$level/final_[setting CLOCK_CORNER slow].spef
   if {![file exists $file]} {
     set file build/bgo_$level/final.spef
   }
@@ -29,13 +29,15 @@ foreach file $needed {
   }
 }
 
-# flat design at the slow corner, functional mode
+# flat design at one corner, the slow one unless CLOCK_CORNER names fast, functional mode
+set corner [setting CLOCK_CORNER slow]
+set process [dict get {slow SS fast FF} $corner]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 suppress_msg 1212
 foreach vt {LVT RVT SLVT} {
   foreach group {AO_211120.lib.gz INVBUF_220122.lib.gz OA_211120.lib.gz SIMPLE_211120.lib.gz SEQ_220123.lib} {
     lassign [split $group _] name date
-    read_liberty $lib_dir/asap7sc7p5t_${name}_${vt}_SS_nldm_$date
+    read_liberty $lib_dir/asap7sc7p5t_${name}_${vt}_${process}_nldm_$date
   }
 }
 read_liberty $lib_dir/fakeram_256x64.lib
@@ -78,6 +80,7 @@ foreach name $roots {
 set latest 0.0
 set latest_pin ""
 set port_registers {}
+set tile_registers {}
 foreach pin [all_registers -clock clk -clock_pins] {
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival]} {
@@ -92,6 +95,16 @@ foreach pin [all_registers -clock clk -clock_pins] {
   if {[regexp {^(u_tile_[0-7])/(\w+_port|res_valid|res_data)[\[$]} $name -> tile]} {
     dict lappend port_registers $tile $arrival
   }
+  if {[regexp {^(u_tile_[0-7])/} $name -> tile]} {
+    dict lappend tile_registers $tile $arrival
+  }
+}
+
+# insertion delay to each tile's registers, least and most of the late arrivals
+foreach tile [lsort [dict keys $tile_registers]] {
+  set times [dict get $tile_registers $tile]
+  puts [format "%s: %d registers, insertion %.1f to %.1f ps at %s" $tile [llength $times] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $corner]
 }
 
 # skew at each tile's port registers
@@ -107,7 +120,7 @@ if {[dict size $port_registers] != 8} {
   exit 1
 }
 
-set text [format "insertion delay at most %.1f ps, at %s, limit 595 ps" $latest $latest_pin]
+set text [format "insertion delay at most %.1f ps, at %s, at %s, limit 595 ps" $latest $latest_pin $corner]
 if {!$parasitics} {
   puts "FAIL clock_insertion: no parasitics read, so this is a trial and no result; $text"
   exit 1

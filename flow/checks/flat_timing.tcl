@@ -48,6 +48,9 @@ if {![info exists ::env(FLAT_MODE)]} {
       set stream [open $log]
       set lines [split [read $stream] "\n"]
       close $stream
+      foreach line [lsearch -all -inline -regexp $lines {^holdclass }] {
+        puts $line
+      }
       set found [lsearch -all -inline -regexp $lines {^(flat|regfile|annotation) }]
       if {![llength [lsearch -inline -regexp $found {^flat }]]} {
         puts "FAIL flat_timing: no result from the $mode $corner session, see $log"
@@ -147,6 +150,37 @@ if {$corner eq "slow"} {
   puts "flat $mode $corner setup_$mode $setup hold_$mode $hold"
 } else {
   puts "flat $mode $corner hold_$mode $hold setup_${mode}_fast $setup"
+}
+
+# worst hold path of each class, by where it starts and ends: a tile, the top, a port or a memory
+proc place_of {pin} {
+  if {[get_property $pin is_port]} {
+    return port
+  }
+  if {[regexp {^u_tile_[0-7]/} [get_full_name $pin]]} {
+    return tile
+  }
+  if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    return memory
+  }
+  return top
+}
+set classes {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 -slack_max 100] {
+  set start [get_property [get_property $path_end startpoint] full_name]
+  set end [get_property [get_property $path_end endpoint] full_name]
+  set class "[place_of [get_property $path_end startpoint]]_to_[place_of [get_property $path_end endpoint]]"
+  if {[regexp {^u_tile_([0-7])/} $start -> from] && [regexp {^u_tile_([0-7])/} $end -> to] && $from != $to} {
+    set class tile_to_other_tile
+  }
+  set slack [get_property $path_end slack]
+  if {![dict exists $classes $class] || $slack < [lindex [dict get $classes $class] 0]} {
+    dict set classes $class [list $slack $start $end]
+  }
+}
+dict for {class worst} $classes {
+  lassign $worst slack start end
+  puts [format "holdclass %s %s %s %.1f ps from %s to %s" $mode $corner $class $slack $start $end]
 }
 
 # register file of each tile, in functional mode

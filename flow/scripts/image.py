@@ -4,6 +4,7 @@ import klayout.db as kdb
 import klayout.lay as klay
 
 boxes_file, image_file = sys.argv[1], sys.argv[2]
+width, height = (int(value) for value in sys.argv[3:5]) if len(sys.argv) > 4 else (1600, 1400)
 
 layout = kdb.Layout()
 layout.dbu = 0.001
@@ -38,5 +39,5 @@ for kind, layer in layers.items():
 view.set_config("background-color", "#000000")
 view.max_hier()
 view.zoom_fit()
-view.save_image(image_file, 1600, 1400)
+view.save_image(image_file, width, height)
 print("image: " + ", ".join(f"{kind} #{palette[modules.index(kind) % len(palette)]:06x}" for kind in modules))

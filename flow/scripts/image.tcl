@@ -1,10 +1,14 @@
 set level $::env(LEVEL)
-read_db build/$level/placed.odb
+set stage placed
+if {[info exists ::env(IMAGE_STAGE)]} {
+  set stage $::env(IMAGE_STAGE)
+}
+read_db build/$level/$stage.odb
 
 # outline, blocks and cells by module, in microns, for the picture
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set out [open build/$level/placed_boxes.txt w]
+set out [open build/$level/${stage}_boxes.txt w]
 proc box_line {kind box} {
   global dbu
   return [format "%s %.3f %.3f %.3f %.3f" $kind [expr {double([$box xMin]) / $dbu}] \
@@ -15,7 +19,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     puts $out [box_line block [$inst getBBox]]
-  } elseif {![string match TAPCELL* [$master getName]]} {
+  } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     set path [lsearch -all -inline -not [lrange [split [string map {\\ ""} [$inst getName]] /] 0 end-1] *_gate]
     set module [expr {[llength $path] ? [lindex $path 0] : "top"}]
     puts $out [box_line $module [$inst getBBox]]
