@@ -24,6 +24,15 @@ model = ["tb/macros/fakeram_256x64.sv"]
 name = "fakeram7_128x64"
 model = ["tb/macros/fakeram7_128x64.sv"]
 
+# The design's bench tests the tile where it stands, through the top, which
+# never makes a lane write the other lane's entries, gives a gram or sum op a
+# term field, or moves ld_addr with ld_en low. This bench drives the tile's
+# own ports (runs/mutants.rst).
+[[extra_bench]]
+top = "bgo_tile_tb"
+files = ["tb/bgo_tile_tb.sv"]
+plusargs = ["+tile=0 +seed=1", "+tile=5 +seed=2"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -259,6 +259,17 @@ module bgo_tb;
   bit    chaos = 1'b0;
   bit    junk_data = 1'b0;
 
+  // test_mode, driven with the other clk-side inputs: held high for the whole
+  // run with +test_mode=1 (no sign-off run does that, and every run then
+  // fails: runs/mutants.rst), else high from cycle tm_from to cycle tm_to - 1,
+  // counted from the W beat that tm_anchor_beats names once it is taken
+  bit  tm_hold = 1'b0;
+  int  tm_anchor_beats = 0;
+  int  tm_offset = 0;
+  int  tm_length = 0;
+  int  tm_from = -1;
+  int  tm_to = -1;
+
   logic [63:0] w_queue[$];
   logic [66:0] s_queue[$];
   bit          src_hold = 1'b0;
@@ -469,6 +480,13 @@ module bgo_tb;
       rst_n = 1'b1;
       t_rise = $realtime;
     end
+
+    if (tm_anchor_beats > 0 && fire_w && st_w_beats == tm_anchor_beats) begin
+      tm_anchor_beats = 0;
+      tm_from = cycle + tm_offset;
+      tm_to = tm_from + tm_length;
+    end
+    test_mode = tm_hold || (cycle >= tm_from && cycle < tm_to);
 
     if (chaos) begin
       logic [31:0] r = next_random(rng_junk);
@@ -1507,6 +1525,99 @@ module bgo_tb;
     own_gram(v_first, v_second, float_bits(1'b0, -63, 23'd1), g_column, "products at 2^-126");
   endtask
 
+  // Test mode. While test_mode is high every clock gate is open, so every
+  // gated register loads in every cycle: a register file entry that no lane
+  // writes takes lane 0's result (rtl/bgo_regfile.sv), and the lanes' held B
+  // operands, the feed's row registers and the staging skids reload too. A
+  // Gram pass then no longer computes the Gram matrix (with test_mode held
+  // high, +test_mode=1, the sums are wrong and a command with an apply pass
+  // does not end: runs/mutants.rst), but
+  // the eight tiles still do the same as each other: when every W row holds
+  // one value in all eight columns, every tile gets the same operands, and
+  // tile_id, which alone tells the tiles apart, plays no part in a Gram pass.
+  // So G keeps eight equal columns when test_mode is raised in the middle of
+  // the pass, and a tile with a clock gate whose test enable is lost (whose
+  // flops a scan capture would find holding) gives a column of its own. A
+  // functional pass of the same rows goes first, so the staging macros hold
+  // only such rows at the words that the pass writes, where the reloaded read
+  // registers look.
+  localparam int TM_ROWS = 8;
+
+  int tm_v[TM_ROWS][8];
+  int tm_w;
+
+  task automatic uniform_gram(int offset, int length, bit exact, string what);
+    logic [31:0] status;
+    logic [31:0] g_expected[64];
+    int words[$];
+    int deadline;
+    int shown = 0;
+
+    for (int i = 0; i < 8; i++) begin
+      int sum = 0;
+      for (int r = 0; r < TM_ROWS; r++) sum += tm_v[r][i] * tm_w;
+      for (int k = 0; k < 8; k++) g_expected[8 * i + k] = dyadic(sum, 0);
+    end
+
+    write_expect(ADDR_GRAM, TM_ROWS, 1'b0, what);
+    write_expect(ADDR_APPLY, 32'd0, 1'b0, what);
+    clear_command_stats();
+    for (int r = 0; r < TM_ROWS; r++)
+      for (int b = 0; b < 4; b++) begin
+        s_queue.push_back({2'd0, r == TM_ROWS - 1 && b == 3, dyadic(tm_v[r][2 * b + 1], 0), dyadic(tm_v[r][2 * b], 0)});
+        w_queue.push_back({dyadic(tm_w, 0), dyadic(tm_w, 0)});
+      end
+    cmd_s_total = 4 * TM_ROWS;
+    tb_idle = 1'b0;
+    if (length > 0) begin
+      tm_offset = offset;
+      tm_length = length;
+      tm_anchor_beats = 4 * TM_ROWS;
+    end
+    write_expect(ADDR_CTRL, CTRL_GRAM | CTRL_CLEAR, 1'b0, what);
+    deadline = cycle + 5000;
+    do begin
+      htick(4);
+      read_reg(ADDR_STATUS, status, what);
+    end while (status[0] && cycle < deadline);
+    if (status[0]) fail($sformatf("%s: BUSY still set", what));
+    if (inputs_pending()) fail($sformatf("%s: ended with %s", what, pending_text()));
+    if (length > 0 && (tm_anchor_beats != 0 || cycle < tm_to))
+      fail($sformatf("%s: test_mode window not over when BUSY cleared", what));
+    tm_anchor_beats = 0;
+    htick(6);
+    read_expect(ADDR_STATUS, 32'h0, 32'h7, what);
+    tb_idle = 1'b1;
+    cmd_s_total = -1;
+
+    for (int k = 0; k < 64; k++) words.push_back(k);
+    window_read(words);
+    for (int k = 0; k < 64; k++)
+      if (win_err[k] || (exact ? win_data[k] !== g_expected[k] : win_data[k] !== win_data[k - k % 8])) begin
+        shown++;
+        if (shown <= 4)
+          fail($sformatf("%s: G[%0d][%0d] read 0x%08h, expected 0x%08h", what, k / 8, k % 8, win_data[k],
+                         exact ? g_expected[k] : win_data[k - k % 8]));
+      end
+    if (shown > 4) fail($sformatf("%s: %0d wrong words of G in all", what, shown));
+  endtask
+
+  task automatic own_test_mode();
+    int offsets[$] = '{19, 20, 21};
+    set_pace(1'b0);
+    tm_w = pick(rng_test, 2, 7);
+    for (int r = 0; r < TM_ROWS; r++)
+      for (int i = 0; i < 8; i++) tm_v[r][i] = pick(rng_test, -9, 9);
+    uniform_gram(0, 0, 1'b1, "uniform Gram pass, functional");
+    // A pulse 19 to 21 cycles after the last W beat falls between the last
+    // write of an element 0 partial sum of lane 1 (entry 8) and the sum op that
+    // reads it, where a lost test enable of entry 8 shows (mutant survivor 1 of
+    // runs/mutants.rst; a sweep of offsets -60 to 40 found it at 19 to 21 only)
+    foreach (offsets[k])
+      uniform_gram(offsets[k], 1, 1'b0,
+                   $sformatf("uniform Gram pass, test_mode high 1 cycle %0d cycles after the last W beat", offsets[k]));
+  endtask
+
   task automatic test_backpressure();
     int id;
     int n_hold = -1;
@@ -2070,6 +2181,11 @@ module bgo_tb;
     real phase;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    begin
+      int hold = 0;
+      void'($value$plusargs("test_mode=%d", hold));
+      tm_hold = hold != 0;
+    end
     void'($value$plusargs("period_ns=%f", clk_period));
     if (clk_period <= 0.1) clk_period = 1.25;
     void'($value$plusargs("hclk_ns=%f", hclk_period));
@@ -2134,6 +2250,7 @@ module bgo_tb;
       "special": begin
         test_paced_case("special", 1'b0);
         own_arithmetic();
+        own_test_mode();
       end
       "tlast":         test_paced_case("tlast", 1'b1);
       "window":        test_window();
