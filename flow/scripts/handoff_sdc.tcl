@@ -3,9 +3,12 @@
 set ::clock_tree_built 1
 source flow/scripts/load.tcl
 
+# The port budgets count from the register nearest the mean clock arrival, so the constraints are read
+# again once the parasitics are in, as sign-off reads them.
 foreach corner $corners {
   read_spef -corner $corner $build/final.spef
 }
+read_sdc $sdc_file
 write_sdc -no_timestamp -digits 4 $::env(HANDOFF_SDC).new
 
 # The fanout limit is the flow's own buffering setting and no part of the sign-off constraints.
