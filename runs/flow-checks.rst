@@ -45,6 +45,22 @@ touched.
      - the tile's SPEF given as the top's (``TOP_SPEF=build/bgo_tile/final.spef``), top-11
      - ``clock_insertion.tcl``
      - ``FAIL clock_insertion: the SPEF leaves 46160 drivers with loads unannotated, first {ahb_haddr[0]} ...``
+   * - stage timing in the sign-off modes (``stage_timing.tcl``)
+     - the routed tile's database alone in a scratch folder, without the SPEF that the ECO stage extracts
+     - ``stage_timing.tcl``
+     - ``Error: stage_timing.tcl, 25 stage_timing: /tmp/stt/eco_routed.spef not found``, exit 1
+   * - per-tile table (``tile_table.py``)
+     - logs holding only one register-file line
+     - ``tile_table.py``
+     - ``FAIL tile_table: no insertion SS, least for u_tile_0``, exit 1
+   * - pin tables of the integration notes (``pin_table.py``)
+     - a LEF of one line; a LEF without a MACRO; a pin without a shape
+     - ``pin_table.py``
+     - ``pin_table: /tmp/bad.lef:1: unexpected end of file``; ``pin_table: bad/no_macro.lef: no MACRO``; ``pin_table: bad/pin_without_shape.lef:48: PIN ld_en has no shape``, exit 1 each
+   * - hand-off manifest (``handoff_manifest.py``)
+     - a hand-off folder with a stray ``bgo_tile.sdc``, no SPEF and an empty shift SDC
+     - ``handoff_manifest.py``
+     - ``FAIL handoff_manifest: handoff/bad/bgo_tile, 3 faults``, exit 1, the old manifest removed
 
 The one-sided delay case was found by this probe: with only the ``-max`` delay
 removed, check_setup passed, because the port still had a delay. The check now

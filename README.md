@@ -9,55 +9,53 @@ order, so results are bit-exact against the reference model. The design is
 `bgo_top` with eight hardened tiles `bgo_tile` (two FMA lanes each, LANES = 2)
 and seven SRAMs, on ASAP7 at 1.25 ns (800 MHz) at SS, 0.63 V, 100 C.
 
-![routed tile](doc/images/bgo_tile_routed.png)
+![final top, cells coloured by module](doc/images/bgo_top_modules.png)
 
-The tile above is routed, with M2 and M3 in grey, M4 red, M5 violet and M6 gold.
-The register file sits in the middle, and the pins face the spine at the south edge.
+The final top above, with its cells coloured by module: the eight tiles
+(grey blocks) in two rows, the spine between them with the seven SRAMs (dark
+blocks), the SpMM staging and feed logic at the west end, the Q assembly east
+of centre, and the factor unit with the AHB port and crossings at the east
+end. Routed pictures of both levels are in `doc/images/`.
 
-The databases of both levels are **signed off**. `signoff run` gives SIGNOFF
-PASS on `bgo_tile` (run tile-11, run again at commit `25eb617`, and rebuilt
-from a clean checkout by `make signoff` at commit `5eb42ec` with an identical
-DEF, netlist and timing view) and on `bgo_top` with all 29 applicable checks
-(run top-20, full run with `--record`, stage scripts as at commit `9f042e9`).
-The project's own checks pass on the same databases. The top of top-20 starts
-from an older placement, and a clean rebuild of the top with these scripts
-has not run yet; that and the rest of what stays open is below.
-
-![routed top](doc/images/bgo_top_routed.png)
-
-The top above is routed: the eight tiles in two rows, the spine between them
-with the seven SRAMs, and the M8/M9 supply mesh over all.
+Both levels are rebuilt from a clean checkout by `make signoff`. In that
+rebuild (runs tile-12 and top-21, commit `333900d`, `runs/top-21.rst`) the tile
+gives SIGNOFF PASS with the outline goal, with the same figures as tile-11.
+The top of that rebuild was still in its flow when these figures were written
+(second ECO round), so the top that `make` builds from this commit is **not yet
+signed off**. The last top with SIGNOFF PASS is run top-20, whose placement
+came from an older SDC and can't be rebuilt from committed files. What stays
+open is listed below.
 
 ## Targets and results
 
-The tile's figures come from run tile-11 (commit `c47a00e`, rebuilt unchanged
-from a clean checkout at commit `5eb42ec`); the top's from run top-20, whose
-stage scripts are those of commit `9f042e9` (`runs/top-17.rst`). The table
-`runs/runs.csv` and the records in `runs/` give each run. Timing is sign-off's:
-extracted parasitics, propagated clocks, 5% derate, 38 ps of setup and 10 ps of
-hold uncertainty.
+The tile's figures come from run tile-12, the clean rebuild at commit
+`333900d`, whose sign-off figures equal those of tile-11. The top's come from
+run top-20 (stage scripts of commit `9f042e9`, `runs/top-17.rst`) until top-21
+has passed. The table `runs/runs.csv` and the records in `runs/` give each
+run. Timing is sign-off's: extracted parasitics, propagated clocks, 5% derate,
+38 ps of setup and 10 ps of hold uncertainty.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | Gram throughput | 4 cycles a row at 2 lanes | 4.000 | bench `workload` |
 | apply throughput | 4 cycles a row at 2 lanes | 4.000 | bench `workload` |
 | factor step | 1,500 cycles | 982 (1,089 at one lane) | bench `workload`, `flow/checks/lanes1.sh` |
-| bench runs | all pass | pass at both levels (16 items at the top) | `signoff` bench, top-20, tile-11 |
-| mutants | 85% of 30, 70% of 20 control | top 28 of 30 and 18 of 20, tile 29 of 30 and 16 of 20 | `signoff` mutants, top-20, tile-11 |
-| coverage | 90% lines and branches | top 99.6% and 96.7%, tile 100% and 91.3% | `signoff` coverage |
-| cells | about 241,000 (estimate) | 27,847 a tile, 44,351 at the top, 267,127 in all, placed and routed | tile-11, top-20, `runs/cells.rst` |
+| bench runs | all pass | pass at both levels (16 items at the top, 15 at the tile) | `signoff` bench, top-20, tile-12 |
+| mutants | 85% of 30, 70% of 20 control | top 29 of 30 and 18 of 20; tile 30 of 30 and 20 of 20 with its own bench, 29 and 16 by the design's bench alone | `signoff --only mutants` at commit `3f7a7ae`, `runs/mutants.rst` |
+| coverage | 90% lines and branches | top 99.6% and 99.3%, tile 100% and 100% with its own bench (91.3% branches through the top's bench) | `signoff` coverage at commit `3f7a7ae` |
+| cells | about 241,000 (estimate) | 27,847 a tile, 44,351 at the top, 267,127 in all, placed and routed | tile-12, top-20, `runs/cells.rst` |
 | tile outline | 1:1 to 1.2:1 at 52% | 82.08 x 74.79 um (1.097), 51.9% | `flow/checks/tile_outline.tcl` |
 | die | from the tile outline | 360.72 x 229.77 um, 8.016 um channels | top-20, `tile_outline.tcl` |
-| setup, SS | no violation | tile +50.9 ps, top +53.6 ps | tile-11, top-20 |
-| hold, SS and FF | no violation | tile +44.7 and +17.6 ps, top +18.4 ps and +7.4 ps | tile-11, top-20 |
+| setup, SS | no violation | tile +50.9 ps, top +53.6 ps | tile-12, top-20 |
+| hold, SS and FF | no violation | tile +44.7 and +17.6 ps, top +18.4 ps and +7.4 ps | tile-12, top-20 |
 | clock insertion, `clk` to every flop | at most 595 ps | 531.6 ps (at `u_factor/d2_new`) | `flow/checks/clock_insertion.tcl`, top-20 |
-| clock pin slew at TT | at most 60 ps | tile pass, top 39.8 ps (0 of 5,205 pins over) | tile-11, top-20 |
-| port skew | 5% of the period | tile 23 ps, top 51.9 ps at SS (limit 62.5) | tile-11, top-20 |
-| slew, capacitance, fanout | within Liberty and SDC | pass at both levels, every corner and mode | tile-11, top-20 |
+| clock pin slew at TT | at most 60 ps | tile pass, top 39.8 ps (0 of 5,205 pins over) | tile-12, top-20 |
+| port skew | 5% of the period | tile 23 ps, top 51.9 ps at SS (limit 62.5) | tile-12, top-20 |
+| slew, capacitance, fanout | within Liberty and SDC | pass at both levels, every corner and mode | tile-12, top-20 |
 | flat timing across the hierarchy | no violation | pass: setup +79.0 ps, hold +4.2 ps at FF; register files +460.3 ps setup, +18.2 ps hold | `flow/checks/flat_timing.tcl`, top-20 |
-| IR drop | 3% per rail, tile and top summed | tile 0.162%, top VDD 1.786%, VSS 2.309% (of 2.6%), sum VDD 1.925%, VSS 2.471% | tile-11, top-20, `flow/checks/ir_sum.py` |
-| power | none | tile 2.45 mW, top 61.6 mW (55.6 mW of it the SRAMs' Liberty figures) at TT in the sustained workload | tile-11, top-20 |
-| DRC, LVS, routing | clean | clean at both levels, 0 router markers | tile-11, top-20 |
+| IR drop | 3% per rail, tile and top summed | tile 0.162%, top VDD 1.786%, VSS 2.309% (of 2.6%), sum VDD 1.925%, VSS 2.471% | tile-12, top-20, `flow/checks/ir_sum.py` |
+| power | none | tile 2.45 mW, top 61.6 mW (55.6 mW of it the SRAMs' Liberty figures) at TT in the sustained workload | tile-12, top-20 |
+| DRC, LVS, routing | clean | clean at both levels, 0 router markers | tile-12, top-20 |
 | four-state reset | no unknown control output | pass, 618 cycles | `flow/checks/fourstate.sh` |
 | scan shift | every chain | pass: tile 625/624/624/624, top 6224/6224/6224/6223/286 flops | `flow/checks/scan_shift.sh` |
 | SLVT share, final | at most 25% | tile 19.2%, top 13.4% | `flow/checks/vt_share.tcl` |
@@ -66,35 +64,55 @@ hold uncertainty.
 
 Closed: the specification, interface, review table, reference model, bench
 with mutants and coverage in CI, the flow from synthesis to GDS at both levels,
-both sign-offs, the own checks (flat timing, clock insertion, IR sum, scan
-shift, four-state reset, SLVT share, tile outline and channels), and the
-hand-off views of both levels (`make handoff`: GDS, LEF, Liberty at SS, TT and
-FF each written in a session of its own, netlist, SPEF, SDC). The RTL changed
-once after its freeze (commit `25eb617`, `doc/plan.rst`).
+the tile's sign-off from a clean checkout, the own checks (flat timing, clock
+insertion, IR sum, scan shift, four-state reset, SLVT share, tile outline and
+channels, each passing on top-20), stage timing in both sign-off modes
+(`make stage-timing`), and the hand-off scripts (`make handoff`: GDS, LEF,
+Liberty at SS, TT and FF each written in a session of its own, netlist, SPEF,
+an SDC per mode written from the final database with every number resolved,
+and a manifest). The RTL changed once after its freeze (commit `25eb617`,
+`doc/plan.rst`). Make kept deleting the synthesis stamps on exit, so each new
+make rebuilt everything; the stamps are now kept (`runs/top-21.rst`).
 
 Open:
 
-- The top of run top-20 starts from the placement of run top-14, made with
-  the SDC of commit `826002a`. The SDC changed after that (commit `7627286`:
-  scan port budgets), so `make` from a clean checkout places the top again
-  with the current SDC and builds a different database. A clean
-  `make signoff` at commit `5eb42ec` rebuilt the tile with an identical DEF, netlist and timing view, passed
-  its sign-off, and took the top through detailed routing (no overflow, setup
-  +13.0 ps at global route, 0 router violations) before it was stopped in the
-  ECO stage to free memory. No clean rebuild has run with the scripts of
-  commit `9f042e9`, so the top that `make` builds from them is not yet signed
-  off.
-- The top synthesizes to 30,773 cells, 1.8 times the statement's estimate of
-  17,000; the locked planned size (34,000) lets the size check pass, so the
-  excess stands in `signoff/pending` (`runs/cells.rst`).
+- The top of the clean rebuild (top-21, commit `333900d`) was in its second
+  ECO round when these figures were written, with setup +26.0 ps and hold
+  +0.8 ps at FF on the flow's extraction after the first round. Its sign-off,
+  the own checks on it, `runs/signoff.csv` from it, and the per-tile record of
+  insertion delay and register-file slack (`flow/checks/tile_table.py`, run by
+  the own checks) are still to come.
+- The tile's 20 ps output hold budget was already met inside the tile (+19.4
+  ps at FF on `res_data[15]`), so it added no cell and no margin at the top. A
+  budget above about 40 ps, or capture clocks at the top taken from a matching
+  tree depth, is the next step for the thin hold at the tile boundary.
+- Release 1.0 is not made. The benches that catch the mutants (commit
+  `3f7a7ae`) and the hand-off constraints (commit `6fb06b0`) came after the
+  rebuild's commit, so no sign-off has run at one commit with all of them.
+- The top's timing views are written with the BUFx2 driving cell of the top's
+  SDC on every input, `clk` and `hclk` included, so their input arcs and clock
+  tree paths count that driver's delay (the tile's SDC leaves it out for its
+  views). Fixing it changes the top's SDC and so rebuilds the top.
+- The north port nets still need the port stage, which widens the spacing of
+  those within 15% of the slew limit (13 nets in top-20). Pins over the
+  channels between tiles were not tried: the M9 straps (10.8 um pitch) and
+  their via stacks block M7 over the channels as over the tiles, so an 8 um
+  channel offers 3 to 4 um of pin space unless the grid there changes.
+- `flow/scripts/load.tcl` marks the tree as built for the stages from `cts`
+  to `final` but not for `eco2` and `ports`, so the top's `ports` and `final`
+  stages time with ideal clocks in their own logs. The databases are not
+  affected, and `make stage-timing` sets it itself. Correcting the list
+  changes a stage input and rebuilds both levels.
 
 ## Known weaknesses
 
-- Four mutant survivors of the top can't be reached by a legal test: a clock
-  gate's test enable (visible only in scan mode), the SpMM staging macro's
-  write enable stuck at 1 (it overwrites only words already read), the factor
-  unit's pending-pivot flag, and the window wait. At the tile, five survivors
-  can't be reached through the top at two lanes (`runs/tile-11.rst`).
+- Three mutant survivors of the top are equivalent, with an argument each in
+  `runs/mutants.rst`: the SpMM staging macro's write enable stuck at 1, the
+  factor unit's pending-pivot flag, and the window wait. The test that
+  catches the clock gate's lost test enable depends on the timing of a
+  `test_mode` pulse (one entry of one tile), and a functional run with
+  `test_mode` held high fails, as expected with every gate open, and is kept
+  as a listed miss.
 - A CTRL or window access that the compute domain answered may complete with
   that answer up to 3 `hclk` cycles after the compute domain enters reset, and a
   window write that ends in ERROR because of that reset may have changed the
@@ -128,7 +146,12 @@ frontend, Verilator 5, Icarus Verilog, KLayout with its Python module, and Pytho
     make test          # model tests, unit benches, sign-off bench, coverage and mutants, own checks
     make ci            # test, then the tile through stitching and the early checks of both levels
     make signoff       # every level from its netlist to GDS, signoff run on each, then the own checks
-    make handoff       # GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels
+    make handoff       # GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode and manifest of both levels
+    make stage-timing  # timing of each stage from placement on, in the modes func and shift
+    make routed-images # routed pictures of both levels and the module picture of the final top
+
+`make signoff SIGNOFF_FLAGS=--record` writes the run's figures to
+`runs/signoff.csv`, which later sign-off runs compare with.
 
 `build/` holds every result and can be a link to a cache folder. `.ci/run`
 runs `make ci`.
