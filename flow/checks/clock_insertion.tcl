@@ -107,6 +107,23 @@ foreach tile [lsort [dict keys $tile_registers]] {
     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $corner]
 }
 
+# mean and latest insertion of each clock, for the integration notes
+foreach clock {clk hclk} {
+  set times {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      lappend times $arrival
+    }
+  }
+  if {![llength $times]} {
+    puts "FAIL clock_insertion: no register on $clock"
+    exit 1
+  }
+  puts [format "clock %s: %d registers, mean %.1f ps, latest %.1f ps at %s" $clock [llength $times] \
+    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times] $corner]
+}
+
 # skew at each tile's port registers
 foreach tile [lsort [dict keys $port_registers]] {
   set times [dict get $port_registers $tile]

@@ -22,6 +22,11 @@ foreach inst [$block getInsts] {
   } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     set path [lsearch -all -inline -not [lrange [split [string map {\\ ""} [$inst getName]] /] 0 end-1] *_gate]
     set module [expr {[llength $path] ? [lindex $path 0] : "top"}]
+    if {[string match clkbuf* $module] || [string match clkbuf* [$inst getName]]} {
+      set module clock
+    } elseif {[string match u_mem_* $module]} {
+      set module top
+    }
     puts $out [box_line $module [$inst getBBox]]
   }
 }

@@ -11,11 +11,14 @@ and seven SRAMs, on ASAP7 at 1.25 ns (800 MHz) at SS, 0.63 V, 100 C.
 
 ![final top, cells coloured by module](doc/images/bgo_top_modules.png)
 
-The final top above, with its cells coloured by module: the eight tiles
-(grey blocks) in two rows, the spine between them with the seven SRAMs (dark
-blocks), the SpMM staging and feed logic at the west end, the Q assembly east
-of centre, and the factor unit with the AHB port and crossings at the east
-end. Routed pictures of both levels are in `doc/images/`.
+The final top of the clean rebuild (run top-21), cells coloured by module:
+the eight tiles (grey) in two rows, and between them the spine with its seven
+SRAMs (grey). From west to east the spine holds the SpMM staging unit (light orange,
+with its two macros), the feeder (pink), the fabric staging unit (pale blue,
+with its two macros), the factor unit (brown) around the Q macros and the Q
+assembly (cyan), the AHB port (green) and crossings (red) in the north-east,
+and the factor unit's macro at the east end. Routed pictures of both levels
+are in `doc/images/`.
 
 Both levels are rebuilt from a clean checkout by `make signoff`. In that
 rebuild (runs tile-12 and top-21, commit `333900d`, `runs/top-21.rst`) the tile
