@@ -260,10 +260,13 @@ SIGNOFF_RUN_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-tile signoff-top own-checks
 # A level that fails sign-off leaves its status and lets the other runs and the own checks go on.
-signoff: signoff-tile signoff-top own-checks
-	@for level in bgo_tile bgo_top; do \
-	  test "$$(cat build/signoff-$$level.status)" = 0 || { echo "sign-off of $$level failed"; exit 1; }; \
-	done
+# The own checks read the sign-off reports (the IR sum), so they run after both sign-offs, also under -j.
+signoff: signoff-tile signoff-top
+	@failed=0; $(MAKE) --no-print-directory own-checks || failed=1; \
+	for level in bgo_tile bgo_top; do \
+	  test "$$(cat build/signoff-$$level.status)" = 0 || { echo "sign-off of $$level failed"; failed=1; }; \
+	done; \
+	exit $$failed
 
 signoff-tile: build/bgo_tile/final.gds build/bgo_tile/final.odb
 	set +e; signoff run signoff/bgo_tile.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-bgo_tile.log; \

@@ -8,11 +8,12 @@ or an argument that no sequence at the block's ports can show it.
 Runs
 ----
 
-Each level's mutants check ran with its own output folder, before and after the
+Each level's mutants check ran with its own output folder (OUT, outside the
+build folder), before and after the
 new tests, with the two levels in parallel at ``-j 4`` each::
 
-   signoff run signoff/bgo_top.toml --only mutants --out /var/cache/helper-mut/top -j 4
-   signoff run signoff/bgo_tile.toml --only mutants --out /var/cache/helper-mut/tile -j 4
+   signoff run signoff/bgo_top.toml --only mutants --out OUT/top -j 4
+   signoff run signoff/bgo_tile.toml --only mutants --out OUT/tile -j 4
 
 Below, the ``PASS`` and ``note:`` lines are the command's output, and the
 ``all`` and ``control`` lines the two items of ``report.json``; the time after
@@ -221,7 +222,7 @@ registers, staging skids) load in every cycle. The bench keeps it as an
 option, ``+test_mode=1``, which is not among the sign-off runs. With the
 check's bench binary and no mutant::
 
-   /var/cache/helper-mut/top/mutants/bench0/obj/bench +verilator+seed+1 +test=self +seed=2 +test_mode=1 +period_ns=1.25
+   OUT/top/mutants/bench0/obj/bench +verilator+seed+1 +test=self +seed=2 +test_mode=1 +period_ns=1.25
    ERROR 2230.777 ns clk 1785: self command 0 (CTRL 0x19, rows 40/0): G[0][0] expected 0x45cc02ca, read 0x44e2afee
 
    ... +test=special +test_mode=1 +period_ns=1.25

@@ -31,3 +31,4 @@ top-18,bgo_top,sign-off after eco2 (open: electrical; one port),53.6,0.0,7.4,0,0
 top-19,bgo_top,ECO stopped (out of memory),,,,0,,,,uncommitted
 top-20,bgo_top,SIGNOFF PASS,53.6,0.0,7.4,0,0,5507,44351,9f042e9
 tile-12,bgo_tile,SIGNOFF PASS (clean rebuild),50.9,0.0,17.6,0,0,3553,27847,333900d
+top-21,bgo_top,SIGNOFF PASS (clean rebuild),29.1,0.0,10.4,0,0,5518,44518,333900d

@@ -125,6 +125,10 @@ Stage timing in the sign-off modes, on the run's databases::
    stage_timing: bgo_top routed shift setup SS 4324.0 ps (TNS 0.0), hold SS 35.0 ps, hold FF 2.2 ps, parasitics eco_routed.spef
    stage_timing: bgo_top eco func setup SS 26.0 ps (TNS 0.0), hold SS 15.9 ps, hold FF 0.8 ps, parasitics eco2_routed.spef
    stage_timing: bgo_top eco shift setup SS 4302.1 ps (TNS 0.0), hold SS 22.1 ps, hold FF 0.9 ps, parasitics eco2_routed.spef
+   stage_timing: bgo_top eco2 func setup SS 26.0 ps (TNS 0.0), hold SS 15.7 ps, hold FF 10.4 ps, parasitics ports_routed.spef
+   stage_timing: bgo_top eco2 shift setup SS 4320.4 ps (TNS 0.0), hold SS 34.6 ps, hold FF 15.0 ps, parasitics ports_routed.spef
+   stage_timing: bgo_top final func setup SS 26.0 ps (TNS 0.0), hold SS 15.7 ps, hold FF 10.4 ps, parasitics final.spef
+   stage_timing: bgo_top final shift setup SS 4333.5 ps (TNS 0.0), hold SS 34.6 ps, hold FF 15.0 ps, parasitics final.spef
 
 After the first ECO round the worst setup path runs from ``m_axis_tready``
 through two hold buffers that the round put on that input to the clock gate
@@ -132,4 +136,115 @@ through two hold buffers that the round put on that input to the clock gate
 placed and routed figures of the top's flow mode, with ``scan_en`` free, differ
 from these; the figures above are the sign-off modes'.
 
-The run was still in its port stage when this record was written.
+The second round left setup unchanged and lifted hold at FF from +0.8 to +10.4
+ps in the functional mode, on the flow's extraction.
+
+Own checks on the rebuild's databases
+-------------------------------------
+
+The own checks ran from the same make, beside the top's sign-off (``-j2``)::
+
+   PASS flat_timing: worst setup_func 54.0, hold_func 9.2, regfile_read_setup 757.3, regfile_write_setup 459.1, regfile_read_hold 22.7, regfile_write_hold 18.2, setup_func_fast 270.7, setup_shift 4312.1, hold_shift 15.0, setup_shift_fast 4560.3 ps
+   PASS clock_insertion: insertion delay at most 524.9 ps, at u_qout/g_skid[1].entry[62]$_DFF_P_/CLK, at slow, limit 595 ps
+   PASS clock_insertion: insertion delay at most 326.9 ps, at u_factor/r_load_col[2]$_SDFF_PN0_/CLK, at fast, limit 595 ps
+   PASS scan_shift: bgo_tile, a known pattern through chains of 625/624/624/624 flops, 1 of them inverting
+   PASS fourstate: 618 clk cycles without X or Z on the control outputs, ID 0x42474f01
+   PASS vt_share: SLVT 19.2%, LVT 26.5%, RVT 54.2% of 27847 cells in build/bgo_tile/final.odb, SLVT limit 25%
+   PASS vt_share: SLVT 13.4%, LVT 24.3%, RVT 62.3% of 44518 cells in build/bgo_top/final.odb, SLVT limit 25%
+   PASS tile_outline: tile 82.080 x 74.790 um, aspect 1.097, starting utilization 51.92% (3013.5 of 5804.6 um2), widest channel 8.016 um at the top
+   FAIL ir_sum: [Errno 2] No such file or directory: 'build/signoff/bgo_top/report.json'
+
+The IR sum failed because, under ``-j2``, the own checks ran beside the top's
+sign-off and read its report before it was written. The ``signoff`` target
+now runs the own checks only after both sign-offs. Run again after the sign-off, in the
+same build folder::
+
+   PASS ir_sum: VDD 0.139 + 1.786 = 1.925%, VSS 0.162 + 2.310 = 2.472%, limit 3.0% per rail
+
+Flat timing's hold is +9.2 ps at FF (top-20: +4.2 ps). The worst hold path of
+each class, at FF in the functional mode (``holdclass`` lines of the check)::
+
+   holdclass func fast tile_to_top 9.2 ps from u_tile_4/res_data[26]$_DFF_P_/QN to res_q_data[154]$_DFF_P_/D
+   holdclass func fast top_to_top 15.0 ps from u_stage_fabric/count[1]$_SDFF_PP0_/QN to u_ctrl/gram_start$_SDFF_PP0_/SI
+   holdclass func fast tile_to_tile 15.3 ps from u_tile_4/g_lane[0].u_lane/u_fma/s3_exp_base[5]$_DFFE_PP_/QN to u_tile_4/g_lane[0].u_lane/u_fma/valid3$_SDFF_PP0_/SI
+   holdclass func fast top_to_memory 16.0 ps from u_stage_spmm/g_skid[0].entry[28]$_DFF_P_/QN to u_mem_spmm_0/u_macro/wd_in[28]
+   holdclass func fast port_to_top 21.4 ps from ahb_hwdata[16] to u_ahb/h_win_wdata[16]$_DFF_P_/D
+   holdclass func fast top_to_port 73.4 ps from u_ahb/ahb_hrdata[3]$_SDFF_PN0_/QN to ahb_hrdata[3]
+
+and in the shift mode::
+
+   holdclass shift fast top_to_top 15.0 ps from u_stage_fabric/count[1]$_SDFF_PP0_/QN to u_ctrl/gram_start$_SDFF_PP0_/SI
+   holdclass shift fast top_to_memory 18.7 ps from u_factor/mem_ce$_SDFF_PP0_/QN to u_mem_factor/u_macro/ce_in
+   holdclass shift fast tile_to_tile 20.3 ps from u_tile_5/g_lane[1].u_lane/entry_pipe[3][1]$_DFF_P_/QN to u_tile_5/g_lane[1].u_lane/entry_pipe[4][1]$_DFF_P_/D
+   holdclass shift fast port_to_top 36.2 ps from w_data[62] to u_stage_spmm/beat_data_q[62]$_DFF_P_/D
+   holdclass shift fast tile_to_top 50.8 ps from u_tile_0/res_valid$_SDFF_PN0_/QN to res_q_valid$_SDFF_PP0_/D
+   holdclass shift fast top_to_tile 83.0 ps from u_feed/g_lane[1].ctl_q[2]$_SDFF_PP0_/QN to u_tile_4/field_port[10]$_DFF_P_/D
+   holdclass shift fast top_to_port 74.4 ps from u_ahb/ahb_hrdata[3]$_SDFF_PN0_/QN to ahb_hrdata[3]
+
+A class without a line had no path under 100 ps. The tile outputs into the
+top's ``res_q_data`` registers stay the worst class, as in top-20, so the
+boundary is still where hold is thinnest.
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/bgo_top.toml -j 8 --record`` gave SIGNOFF PASS with the
+outline goal::
+
+   PASS  electrical   13 of 13 items passed, 175 s
+   PASS  slack        36 of 36 items passed, 176 s
+   PASS  clocks       16 of 16 items passed, 631 s
+   PASS  ir           2 of 2 items passed, 794 s
+   PASS  lvs          7 of 7 items passed, 841 s
+   PASS  mutants      2 of 2 items passed, 2231 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS bgo_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-20
+     - top-21
+   * - placed cells
+     - 44,351
+     - 44,518
+   * - setup, SS
+     - +53.6 ps
+     - +29.1 ps
+   * - hold, SS and FF
+     - +18.4 and +7.4 ps
+     - +15.7 and +10.4 ps
+   * - flat timing, setup and hold at FF
+     - +79.0 and +4.2 ps
+     - +54.0 and +9.2 ps
+   * - clock pin slew at TT
+     - 39.8 ps
+     - 43.3 ps
+   * - port skew at SS
+     - 51.9 ps
+     - 40.1 ps
+   * - insertion delay, latest at SS
+     - 531.6 ps
+     - 524.9 ps
+   * - IR drop, VDD and VSS
+     - 1.786 and 2.309%
+     - 1.786 and 2.310%
+   * - power at TT
+     - 61.6 mW
+     - 61.5 mW
+   * - port nets given wider spacing
+     - 13
+     - 18
+
+Setup is 24.5 ps lower than in top-20, through the hold buffers that the first
+ECO round put on ``m_axis_tready``; hold at FF is 3 ps higher. The make's last
+lines report the IR sum's failure, so the make as a whole ended with an error
+although both sign-offs passed. The hand-off folders of this run were written
+by the hand-off recipe of ``333900d``, whose per-mode SDC was written before
+the SPEF was read (corrected in ``6fb06b0``).
+
+Not run: ``make stage-timing`` as a make target for the top (the same script
+ran by hand on each stage's database, with the same SPEF files); the lock
+check, which compares with the lock beside the project and so reads ``N/A`` in
+a clone elsewhere.

@@ -20,56 +20,56 @@ assembly (cyan), the AHB port (green) and crossings (red) in the north-east,
 and the factor unit's macro at the east end. Routed pictures of both levels
 are in `doc/images/`.
 
-Both levels are rebuilt from a clean checkout by `make signoff`. In that
-rebuild (runs tile-12 and top-21, commit `333900d`, `runs/top-21.rst`) the tile
-gives SIGNOFF PASS with the outline goal, with the same figures as tile-11.
-The top of that rebuild was still in its flow when these figures were written
-(second ECO round), so the top that `make` builds from this commit is **not yet
-signed off**. The last top with SIGNOFF PASS is run top-20, whose placement
-came from an older SDC and can't be rebuilt from committed files. What stays
-open is listed below.
+Both levels are **signed off from a clean checkout**. One `make signoff
+SIGNOFF_FLAGS=--record` from an empty build folder (runs tile-12 and top-21,
+commit `333900d`, `runs/top-21.rst`) rebuilt the tile and the top from RTL to
+GDS, and `signoff run` gave SIGNOFF PASS on `bgo_tile` (26 checks) and on
+`bgo_top` (28 checks), both with the outline goal, and wrote `runs/signoff.csv`.
+The own checks pass on the same databases. The mutant tests and hand-off
+scripts that came after that commit have not yet been through a sign-off at
+one commit, so release 1.0 is not made; what stays open is listed below.
 
 ## Targets and results
 
-The tile's figures come from run tile-12, the clean rebuild at commit
-`333900d`, whose sign-off figures equal those of tile-11. The top's come from
-run top-20 (stage scripts of commit `9f042e9`, `runs/top-17.rst`) until top-21
-has passed. The table `runs/runs.csv` and the records in `runs/` give each
-run. Timing is sign-off's: extracted parasitics, propagated clocks, 5% derate,
-38 ps of setup and 10 ps of hold uncertainty.
+The figures come from the clean rebuild at commit `333900d`: run tile-12 for
+the tile (whose sign-off figures equal those of tile-11) and run top-21 for the
+top. The table `runs/runs.csv` and the records in `runs/` give each run.
+Timing is sign-off's: extracted parasitics, propagated clocks, 5% derate, 38 ps
+of setup and 10 ps of hold uncertainty.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | Gram throughput | 4 cycles a row at 2 lanes | 4.000 | bench `workload` |
 | apply throughput | 4 cycles a row at 2 lanes | 4.000 | bench `workload` |
 | factor step | 1,500 cycles | 982 (1,089 at one lane) | bench `workload`, `flow/checks/lanes1.sh` |
-| bench runs | all pass | pass at both levels (16 items at the top, 15 at the tile) | `signoff` bench, top-20, tile-12 |
+| bench runs | all pass | pass at both levels (16 items at the top, 15 at the tile) | `signoff` bench, top-21, tile-12 |
 | mutants | 85% of 30, 70% of 20 control | top 29 of 30 and 18 of 20; tile 30 of 30 and 20 of 20 with its own bench, 29 and 16 by the design's bench alone | `signoff --only mutants` at commit `3f7a7ae`, `runs/mutants.rst` |
 | coverage | 90% lines and branches | top 99.6% and 99.3%, tile 100% and 100% with its own bench (91.3% branches through the top's bench) | `signoff` coverage at commit `3f7a7ae` |
-| cells | about 241,000 (estimate) | 27,847 a tile, 44,351 at the top, 267,127 in all, placed and routed | tile-12, top-20, `runs/cells.rst` |
+| cells | about 241,000 (estimate) | 27,847 a tile, 44,518 at the top, 267,294 in all, placed and routed | tile-12, top-21, `runs/cells.rst` |
 | tile outline | 1:1 to 1.2:1 at 52% | 82.08 x 74.79 um (1.097), 51.9% | `flow/checks/tile_outline.tcl` |
-| die | from the tile outline | 360.72 x 229.77 um, 8.016 um channels | top-20, `tile_outline.tcl` |
-| setup, SS | no violation | tile +50.9 ps, top +53.6 ps | tile-12, top-20 |
-| hold, SS and FF | no violation | tile +44.7 and +17.6 ps, top +18.4 ps and +7.4 ps | tile-12, top-20 |
-| clock insertion, `clk` to every flop | at most 595 ps | 531.6 ps (at `u_factor/d2_new`) | `flow/checks/clock_insertion.tcl`, top-20 |
-| clock pin slew at TT | at most 60 ps | tile pass, top 39.8 ps (0 of 5,205 pins over) | tile-12, top-20 |
-| port skew | 5% of the period | tile 23 ps, top 51.9 ps at SS (limit 62.5) | tile-12, top-20 |
-| slew, capacitance, fanout | within Liberty and SDC | pass at both levels, every corner and mode | tile-12, top-20 |
-| flat timing across the hierarchy | no violation | pass: setup +79.0 ps, hold +4.2 ps at FF; register files +460.3 ps setup, +18.2 ps hold | `flow/checks/flat_timing.tcl`, top-20 |
-| IR drop | 3% per rail, tile and top summed | tile 0.162%, top VDD 1.786%, VSS 2.309% (of 2.6%), sum VDD 1.925%, VSS 2.471% | tile-12, top-20, `flow/checks/ir_sum.py` |
-| power | none | tile 2.45 mW, top 61.6 mW (55.6 mW of it the SRAMs' Liberty figures) at TT in the sustained workload | tile-12, top-20 |
-| DRC, LVS, routing | clean | clean at both levels, 0 router markers | tile-12, top-20 |
+| die | at most 83,500 um² (goal) | 360.72 x 229.77 um (82,883 um²), 8.016 um channels; tile 6,139 um² (goal 6,200) | top-21, tile-12, `tile_outline.tcl` |
+| setup, SS | no violation | tile +50.9 ps, top +29.1 ps | tile-12, top-21 |
+| hold, SS and FF | no violation | tile +44.7 and +17.6 ps, top +15.7 and +10.4 ps | tile-12, top-21 |
+| clock insertion, `clk` to every flop | at most 595 ps | 524.9 ps at SS (at `u_qout/g_skid[1].entry[62]`), 326.9 ps at FF; per tile in `runs/tiles.rst` | `flow/checks/clock_insertion.tcl`, top-21 |
+| clock pin slew at TT | at most 60 ps | tile 26.5 ps, top 43.3 ps | tile-12, top-21 |
+| port skew | 5% of the period | tile 23.0 ps, top 40.1 ps at SS (limit 62.5) | tile-12, top-21 |
+| slew, capacitance, fanout | within Liberty and SDC | pass at both levels, every corner and mode | tile-12, top-21 |
+| flat timing across the hierarchy | no violation | pass: setup +54.0 ps, hold +9.2 ps at FF; register files +459.1 ps setup, +18.2 ps hold | `flow/checks/flat_timing.tcl`, top-21 |
+| IR drop | 3% per rail, tile and top summed | tile VDD 0.139%, VSS 0.162%; top VDD 1.786%, VSS 2.310% (of 2.6%); sum VDD 1.925%, VSS 2.472% | tile-12, top-21, `flow/checks/ir_sum.py` |
+| power | none | tile 2.45 mW, top 61.5 mW (55.6 mW of it the SRAMs' Liberty figures) at TT in the sustained workload | tile-12, top-21 |
+| DRC, LVS, routing | clean | clean at both levels, 0 router markers | tile-12, top-21 |
 | four-state reset | no unknown control output | pass, 618 cycles | `flow/checks/fourstate.sh` |
-| scan shift | every chain | pass: tile 625/624/624/624, top 6224/6224/6224/6223/286 flops | `flow/checks/scan_shift.sh` |
-| SLVT share, final | at most 25% | tile 19.2%, top 13.4% | `flow/checks/vt_share.tcl` |
+| scan shift | every chain | pass: tile 625/624/624/624, top 6224/6224/6224/6223/286 flops | `flow/checks/scan_shift.sh`, top-21 |
+| SLVT share, final | at most 25% | tile 19.2%, top 13.4% | `flow/checks/vt_share.tcl`, top-21 |
 
 ## What is closed and what is open
 
 Closed: the specification, interface, review table, reference model, bench
 with mutants and coverage in CI, the flow from synthesis to GDS at both levels,
-the tile's sign-off from a clean checkout, the own checks (flat timing, clock
-insertion, IR sum, scan shift, four-state reset, SLVT share, tile outline and
-channels, each passing on top-20), stage timing in both sign-off modes
+both sign-offs from one clean checkout at one commit, the own checks (flat
+timing, clock insertion, IR sum, scan shift, four-state reset, SLVT share, tile
+outline and channels, each passing on the rebuild), the per-tile record of
+insertion delay and register-file slack (`runs/tiles.rst`), stage timing in both sign-off modes
 (`make stage-timing`), and the hand-off scripts (`make handoff`: GDS, LEF,
 Liberty at SS, TT and FF each written in a session of its own, netlist, SPEF,
 an SDC per mode written from the final database with every number resolved,
@@ -79,12 +79,10 @@ make rebuilt everything; the stamps are now kept (`runs/top-21.rst`).
 
 Open:
 
-- The top of the clean rebuild (top-21, commit `333900d`) was in its second
-  ECO round when these figures were written, with setup +26.0 ps and hold
-  +0.8 ps at FF on the flow's extraction after the first round. Its sign-off,
-  the own checks on it, `runs/signoff.csv` from it, and the per-tile record of
-  insertion delay and register-file slack (`flow/checks/tile_table.py`, run by
-  the own checks) are still to come.
+- The IR sum ran beside the top's sign-off under `make -j2` and failed for
+  want of its report; it passed when run again after it (`runs/top-21.rst`).
+  The `signoff` target now runs the own checks after both sign-offs, and no
+  clean run has yet been made with that order.
 - The tile's 20 ps output hold budget was already met inside the tile (+19.4
   ps at FF on `res_data[15]`), so it added no cell and no margin at the top. A
   budget above about 40 ps, or capture clocks at the top taken from a matching
@@ -97,7 +95,7 @@ Open:
   tree paths count that driver's delay (the tile's SDC leaves it out for its
   views). Fixing it changes the top's SDC and so rebuilds the top.
 - The north port nets still need the port stage, which widens the spacing of
-  those within 15% of the slew limit (13 nets in top-20). Pins over the
+  those within 15% of the slew limit (18 nets in top-21, 13 in top-20). Pins over the
   channels between tiles were not tried: the M9 straps (10.8 um pitch) and
   their via stacks block M7 over the channels as over the tiles, so an 8 um
   channel offers 3 to 4 um of pin space unless the grid there changes.
@@ -129,14 +127,13 @@ Open:
   `runs/top-11.rst`); with the 72 um spine it has none (top-12 on). The port
   wires that cross a tile there are long (83 um) and run near the slew limit:
   the top's last stage widens their spacing where they came within 15% of it
-  (13 nets in top-20, `runs/top-17.rst`).
+  (18 nets in top-21, `runs/top-21.rst`).
 - The flow's own timing mode times the scan enable at 875 ps to every SE pin,
-  which neither sign-off mode does, so its setup figure reads about -41 ps on
-  the tile, and its final report of top-20 reads -9.2 ps of hold at FF on the
-  `res_q_data` registers (+15.2 ps in the functional mode). The ECO stage
-  repairs in the sign-off modes.
-- Hold at the top is thin: +7.4 ps at FF (sign-off) and +4.2 ps in flat
-  timing. Each ECO round's reroute moved hold by up to 15 ps (`runs/top-17.rst`).
+  which neither sign-off mode does, so its setup figure reads about -50 ps on
+  the tile. `make stage-timing` reports every stage in the two sign-off modes
+  (`runs/top-21.rst`).
+- Hold at the top is thin: +10.4 ps at FF (sign-off) and +9.2 ps in flat
+  timing, worst on tile outputs into the top's `res_q_data` registers.
 - The top synthesizes to 30,773 cells, 1.8 times the statement's estimate of
   17,000 (`runs/cells.rst`).
 
