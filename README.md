@@ -25,7 +25,8 @@ SIGNOFF_FLAGS=--record` from an empty build folder (runs tile-12 and top-21,
 commit `333900d`, `runs/top-21.rst`) rebuilt the tile and the top from RTL to
 GDS, and `signoff run` gave SIGNOFF PASS on `bgo_tile` (26 checks) and on
 `bgo_top` (28 checks), both with the outline goal, and wrote `runs/signoff.csv`.
-The own checks pass on the same databases. The mutant tests and hand-off
+The own checks pass on the same databases (the IR sum when run again after
+the top's sign-off, see the open items). The mutant tests and hand-off
 scripts that came after that commit have not yet been through a sign-off at
 one commit, so release 1.0 is not made; what stays open is listed below.
 
