@@ -52,7 +52,10 @@ build/%/synth.v: build/%/synth.sum
 	cp build/$*/synth/results/asap7/$*/base/1_2_yosys.v $@
 	cp build/$*/synth/reports/asap7/$*/base/synth_stat.txt build/$*/synth_stat.txt
 
-build/bgo_top/synth.v: build/bgo_tile/interface/bgo_tile.lef build/bgo_tile/interface/bgo_tile_slow.lib
+TILE_INTERFACE := build/bgo_tile/interface/bgo_tile.lef build/bgo_tile/interface/bgo_tile_slow.lib
+SUM_INPUTS_bgo_top/tile_interface := $(TILE_INTERFACE)
+build/bgo_top/tile_interface.sum: $(TILE_INTERFACE)
+build/bgo_top/synth.v: build/bgo_top/tile_interface.sum
 
 # own stages, each from the previous stage's database
 # stage LEVEL, OUTPUT, INPUT (netlist or a stage), SCRIPT
@@ -123,37 +126,46 @@ place-top: build/bgo_top/placed.odb
 TILE_VIEWS := build/bgo_tile/bgo_tile.lef $(foreach corner,slow typical fast,build/bgo_tile/bgo_tile_$(corner).lib)
 abstract-tile: $(TILE_VIEWS)
 
+# The views are redone when the database or the script changes, and the top, whose synthesis and
+# floorplan read them, follows only when their content changes.
+SUM_INPUTS_bgo_tile/views := flow/scripts/abstract.tcl
+SUM_INPUTS_bgo_top/views := flow/scripts/abstract.tcl
 build/bgo_tile/interface/bgo_tile.lef build/bgo_tile/interface/bgo_tile_slow.lib &: build/bgo_tile/placed.odb \
-    flow/scripts/abstract.tcl
+    build/bgo_tile/views.sum
 	LEVEL=bgo_tile STAGE_INPUT=placed CORNERS=slow VIEW_DIR=build/bgo_tile/interface $(OPENROAD) \
 	  flow/scripts/abstract.tcl 2>&1 | tee build/bgo_tile/abstract_interface.log
 
 # views of a final level, the layout view with the slow timing view
 define views
-build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib &: build/$(1)/final.odb flow/scripts/abstract.tcl
+build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib &: build/$(1)/final.odb build/$(1)/views.sum
 	LEVEL=$(1) STAGE_INPUT=final CORNERS=slow $$(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee build/$(1)/abstract_slow.log
 
-build/$(1)/$(1)_typical.lib: build/$(1)/final.odb flow/scripts/abstract.tcl
+build/$(1)/$(1)_typical.lib: build/$(1)/final.odb build/$(1)/views.sum
 	LEVEL=$(1) STAGE_INPUT=final CORNERS=typical $$(OPENROAD) flow/scripts/abstract.tcl 2>&1 \
 	  | tee build/$(1)/abstract_typical.log
 
-build/$(1)/$(1)_fast.lib: build/$(1)/final.odb flow/scripts/abstract.tcl
+build/$(1)/$(1)_fast.lib: build/$(1)/final.odb build/$(1)/views.sum
 	LEVEL=$(1) STAGE_INPUT=final CORNERS=fast $$(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee build/$(1)/abstract_fast.log
 endef
 $(eval $(call views,bgo_tile))
 $(eval $(call views,bgo_top))
 
-build/bgo_top/floorplan.odb: $(TILE_VIEWS)
+SUM_INPUTS_bgo_top/tile_views := $(TILE_VIEWS)
+build/bgo_top/tile_views.sum: $(TILE_VIEWS)
+build/bgo_top/floorplan.odb: build/bgo_top/tile_views.sum
 
 # the top's chains are balanced against the tile's
 build/bgo_top/stitch.odb: build/bgo_tile/placed.odb
 
 # IR feed points of the top, the bumps over its M9 straps
-signoff/bgo_top.bumps.toml: build/bgo_top/pdn.odb flow/scripts/bumps.tcl
+SUM_INPUTS_bgo_top/bumps := flow/scripts/bumps.tcl
+signoff/bgo_top.bumps.toml: build/bgo_top/pdn.odb build/bgo_top/bumps.sum
 	$(OPENROAD) flow/scripts/bumps.tcl 2>&1 | tee build/bgo_top/bumps.log
 
 # GDS by KLayout, the top with the tile's
-build/%/final.gds: build/%/final.odb flow/scripts/gds.sh
+SUM_INPUTS_bgo_tile/gds := flow/scripts/gds.sh
+SUM_INPUTS_bgo_top/gds := flow/scripts/gds.sh
+build/%/final.gds: build/%/final.odb build/%/gds.sum
 	flow/scripts/gds.sh $*
 
 build/bgo_top/final.gds: build/bgo_tile/final.gds
@@ -219,10 +231,17 @@ HANDOFF_RUN ?= handoff
 .PHONY: handoff
 handoff: $(foreach level,bgo_tile bgo_top,build/handoff/$(level)/.done)
 
+# The hand-off is written again for each new commit, since its manifest names the commit.
+build/handoff/commit: FORCE
+	@mkdir -p $(dir $@)
+	@echo $(HANDOFF_COMMIT) $(HANDOFF_RUN) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 define handoff
+SUM_INPUTS_$(1)/handoff := flow/constraints/$(1).sdc flow/scripts/handoff_sdc.tcl flow/scripts/handoff_manifest.py
 build/handoff/$(1)/.done: build/$(1)/final.gds build/$(1)/final.v build/$(1)/final.spef build/$(1)/$(1).lef \
-    build/$(1)/$(1)_slow.lib build/$(1)/$(1)_typical.lib build/$(1)/$(1)_fast.lib flow/constraints/$(1).sdc \
-    flow/scripts/handoff_sdc.tcl flow/scripts/handoff_manifest.py
+    build/$(1)/$(1)_slow.lib build/$(1)/$(1)_typical.lib build/$(1)/$(1)_fast.lib build/$(1)/handoff.sum \
+    build/handoff/commit
 	rm -rf build/handoff/$(1)
 	mkdir -p build/handoff/$(1)
 	cp build/$(1)/final.gds build/handoff/$(1)/$(1).gds

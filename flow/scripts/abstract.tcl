@@ -1,4 +1,9 @@
 set writing_views 1
+
+# write_timing_model counts an input's driving cell into every arc of the view, the clock's included, so
+# the views are written without one. The tile's constraints leave it out themselves.
+proc set_driving_cell {args} {}
+
 source flow/scripts/load.tcl
 
 set block [ord::get_db_block]
