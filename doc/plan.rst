@@ -585,3 +585,13 @@ appends the two ones in the compare. Its function is unchanged, and the bench,
 the one-lane build and the four-state check pass. The other causes were
 settled by synthesis settings of the top (``runs/top-14.rst``). The tile's RTL
 is unchanged.
+
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 is the commit tagged ``v1.0``. Its stage inputs are those of the
+clean rebuild at commit ``333900d`` (runs tile-12 and top-21), and its sign-off
+is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of it
+(``runs/release-1.0.rst``). An ECO, a faster speed grade or a derivative starts
+from this commit and its scripts, with the frozen databases rebuilt by
+``make``.

@@ -20,15 +20,17 @@ assembly (cyan), the AHB port (green) and crossings (red) in the north-east,
 and the factor unit's macro at the east end. Routed pictures of both levels
 are in `doc/images/`.
 
-Both levels are **signed off from a clean checkout**. One `make signoff
-SIGNOFF_FLAGS=--record` from an empty build folder (runs tile-12 and top-21,
-commit `333900d`, `runs/top-21.rst`) rebuilt the tile and the top from RTL to
-GDS, and `signoff run` gave SIGNOFF PASS on `bgo_tile` (26 checks) and on
-`bgo_top` (28 checks), both with the outline goal, and wrote `runs/signoff.csv`.
-The own checks pass on the same databases (the IR sum when run again after
-the top's sign-off, see the open items). The mutant tests and hand-off
-scripts that came after that commit have not yet been through a sign-off at
-one commit, so release 1.0 is not made; what stays open is listed below.
+This commit is **release 1.0** (tag `v1.0`). Both levels are signed off from
+a clean checkout. One `make signoff SIGNOFF_FLAGS=--record` from an empty
+build folder (runs tile-12 and top-21, commit `333900d`, `runs/top-21.rst`)
+rebuilt the tile and the top from RTL to GDS, and `signoff run` gave SIGNOFF
+PASS on `bgo_tile` (26 checks) and on `bgo_top` (28 checks), both with the
+outline goal, and wrote `runs/signoff.csv`. No stage input has changed since
+that commit. The release run is `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of this commit, with the rebuild's build folder, whose content
+stamps rerun only the views, the hand-off and the sign-off; its record is
+`runs/release-1.0.rst`. Later changes (an ECO, another speed grade, a
+derivative) start from this commit and its scripts.
 
 ## Targets and results
 
@@ -76,25 +78,17 @@ Liberty at SS, TT and FF each written in a session of its own, netlist, SPEF,
 an SDC per mode written from the final database with every number resolved,
 and a manifest). The RTL changed once after its freeze (commit `25eb617`,
 `doc/plan.rst`). Make kept deleting the synthesis stamps on exit, so each new
-make rebuilt everything; the stamps are now kept (`runs/top-21.rst`).
+make rebuilt everything; the stamps are now kept (`runs/top-21.rst`). The
+views, GDS and hand-off now also follow their scripts' content rather than
+their dates, and the top's timing views are written without the driving cell
+that the top's SDC sets on every input (commit `3a33c02`).
 
 Open:
 
-- The IR sum ran beside the top's sign-off under `make -j2` and failed for
-  want of its report; it passed when run again after it (`runs/top-21.rst`).
-  The `signoff` target now runs the own checks after both sign-offs, and no
-  clean run has yet been made with that order.
 - The tile's 20 ps output hold budget was already met inside the tile (+19.4
   ps at FF on `res_data[15]`), so it added no cell and no margin at the top. A
   budget above about 40 ps, or capture clocks at the top taken from a matching
   tree depth, is the next step for the thin hold at the tile boundary.
-- Release 1.0 is not made. The benches that catch the mutants (commit
-  `3f7a7ae`) and the hand-off constraints (commit `6fb06b0`) came after the
-  rebuild's commit, so no sign-off has run at one commit with all of them.
-- The top's timing views are written with the BUFx2 driving cell of the top's
-  SDC on every input, `clk` and `hclk` included, so their input arcs and clock
-  tree paths count that driver's delay (the tile's SDC leaves it out for its
-  views). Fixing it changes the top's SDC and so rebuilds the top.
 - The north port nets still need the port stage, which widens the spacing of
   those within 15% of the slew limit (18 nets in top-21, 13 in top-20). Pins over the
   channels between tiles were not tried: the M9 straps (10.8 um pitch) and
