@@ -589,9 +589,10 @@ is unchanged.
 Release 1.0
 ~~~~~~~~~~~
 
-Release 1.0 is the commit tagged ``v1.0``. Its stage inputs are those of the
-clean rebuild at commit ``333900d`` (runs tile-12 and top-21), and its sign-off
-is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of it
+Release 1.0 is commit ``dbd2c94``, tagged ``v1.0``. Its stage inputs are those
+of the clean rebuild at commit ``333900d`` (runs tile-12 and top-21), and its
+sign-off is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+it, which passed at both levels with every own check
 (``runs/release-1.0.rst``). An ECO, a faster speed grade or a derivative starts
 from this commit and its scripts, with the frozen databases rebuilt by
 ``make``.

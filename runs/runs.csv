@@ -32,3 +32,5 @@ top-19,bgo_top,ECO stopped (out of memory),,,,0,,,,uncommitted
 top-20,bgo_top,SIGNOFF PASS,53.6,0.0,7.4,0,0,5507,44351,9f042e9
 tile-12,bgo_tile,SIGNOFF PASS (clean rebuild),50.9,0.0,17.6,0,0,3553,27847,333900d
 top-21,bgo_top,SIGNOFF PASS (clean rebuild),29.1,0.0,10.4,0,0,5518,44518,333900d
+release-1.0,bgo_tile,SIGNOFF PASS (release),50.9,0.0,17.6,0,0,3553,27847,dbd2c94
+release-1.0,bgo_top,SIGNOFF PASS (release),29.1,0.0,10.4,0,0,5518,44518,dbd2c94

@@ -20,23 +20,23 @@ assembly (cyan), the AHB port (green) and crossings (red) in the north-east,
 and the factor unit's macro at the east end. Routed pictures of both levels
 are in `doc/images/`.
 
-This commit is **release 1.0** (tag `v1.0`). Both levels are signed off from
-a clean checkout. One `make signoff SIGNOFF_FLAGS=--record` from an empty
-build folder (runs tile-12 and top-21, commit `333900d`, `runs/top-21.rst`)
-rebuilt the tile and the top from RTL to GDS, and `signoff run` gave SIGNOFF
-PASS on `bgo_tile` (26 checks) and on `bgo_top` (28 checks), both with the
-outline goal, and wrote `runs/signoff.csv`. No stage input has changed since
-that commit. The release run is `make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout of this commit, with the rebuild's build folder, whose content
-stamps rerun only the views, the hand-off and the sign-off; its record is
-`runs/release-1.0.rst`. Later changes (an ECO, another speed grade, a
-derivative) start from this commit and its scripts.
+**Release 1.0** is commit `dbd2c94`, tagged `v1.0`, and both levels are signed
+off there. A clean checkout of that commit ran `make signoff
+SIGNOFF_FLAGS=--release`, which wrote the hand-off views of both levels, gave
+SIGNOFF PASS under the release bars on `bgo_tile` (28 checks) and on `bgo_top`
+(30 checks), and passed every own check (`runs/release-1.0.rst`). Its build
+folder was that of the clean rebuild at commit `333900d` (runs tile-12 and
+top-21, `runs/top-21.rst`), which had made both levels from RTL to GDS in an
+empty folder; no stage input changed between the two commits. Later changes
+(an ECO, another speed grade, a derivative) start from the release and its
+scripts.
 
 ## Targets and results
 
-The figures come from the clean rebuild at commit `333900d`: run tile-12 for
-the tile (whose sign-off figures equal those of tile-11) and run top-21 for the
-top. The table `runs/runs.csv` and the records in `runs/` give each run.
+The figures come from the clean rebuild at commit `333900d` (run tile-12 for
+the tile, whose sign-off figures equal those of tile-11, and run top-21 for the
+top), which the release run at commit `dbd2c94` repeated within the `record`
+check's 2%. The table `runs/runs.csv` and the records in `runs/` give each run.
 Timing is sign-off's: extracted parasitics, propagated clocks, 5% derate, 38 ps
 of setup and 10 ps of hold uncertainty.
 
@@ -46,7 +46,7 @@ of setup and 10 ps of hold uncertainty.
 | apply throughput | 4 cycles a row at 2 lanes | 4.000 | bench `workload` |
 | factor step | 1,500 cycles | 982 (1,089 at one lane) | bench `workload`, `flow/checks/lanes1.sh` |
 | bench runs | all pass | pass at both levels (16 items at the top, 15 at the tile) | `signoff` bench, top-21, tile-12 |
-| mutants | 85% of 30, 70% of 20 control | top 29 of 30 and 18 of 20; tile 30 of 30 and 20 of 20 with its own bench, 29 and 16 by the design's bench alone | `signoff --only mutants` at commit `3f7a7ae`, `runs/mutants.rst` |
+| mutants | 85% of 30, 70% of 20 control | top 29 of 30 and 18 of 20; tile 30 of 30 and 20 of 20 with its own bench, 29 and 16 by the design's bench alone, which is what `--release` counts | `signoff --only mutants` at commit `3f7a7ae`, `runs/mutants.rst` |
 | coverage | 90% lines and branches | top 99.6% and 99.3%, tile 100% and 100% with its own bench (91.3% branches through the top's bench) | `signoff` coverage at commit `3f7a7ae` |
 | cells | about 241,000 (estimate) | 27,847 a tile, 44,518 at the top, 267,294 in all, placed and routed | tile-12, top-21, `runs/cells.rst` |
 | tile outline | 1:1 to 1.2:1 at 52% | 82.08 x 74.79 um (1.097), 51.9% | `flow/checks/tile_outline.tcl` |
