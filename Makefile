@@ -100,6 +100,11 @@ $(eval $(call stage,bgo_top,eco2,eco,eco))
 $(eval $(call stage,bgo_top,ports,eco2,eco_ports))
 $(eval $(call stage,bgo_top,final,ports,final))
 
+# global routing passes over the tile
+$(foreach level,bgo_tile bgo_top,$(foreach stage,grt eco,$(eval SUM_INPUTS_$(level)/$(stage) += flow/scripts/route_globally.tcl)))
+SUM_INPUTS_bgo_top/eco2 += flow/scripts/route_globally.tcl
+SUM_INPUTS_bgo_top/ports += flow/scripts/route_globally.tcl
+
 # the ECO stage extracts in a session of its own
 SUM_INPUTS_bgo_tile/eco += flow/scripts/extract.tcl
 SUM_INPUTS_bgo_top/eco += flow/scripts/extract.tcl

@@ -2,6 +2,7 @@
 # own mode, with scan_en free, times scan enable paths that exist in neither.
 set ::env(SIGNOFF_MODE) func
 source flow/scripts/load.tcl
+source flow/scripts/route_globally.tcl
 
 set block [ord::get_db_block]
 
@@ -29,7 +30,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-global_route -start_incremental
+route_globally -start_incremental
 
 # constants that cross the die
 # Synthesis leaves a buffer or inverter behind some tie cells. Where its loads lie far apart, as the
@@ -173,7 +174,7 @@ foreach net [dict values $changed_nets] {
   }
 }
 puts "eco: [expr {[$block getInsts] eq "" ? 0 : [llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed_nets] nets routed again"
-global_route -end_incremental -congestion_report_file $build/congestion_$stage_output.rpt
+route_globally -end_incremental -congestion_report_file $build/congestion_$stage_output.rpt
 
 # The router can stop on a pin without an access point (DRT-1231) on a net that the ECO did not touch.
 # The wires of every net on that cell are then removed too, and the route is run again.

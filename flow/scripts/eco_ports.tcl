@@ -10,6 +10,7 @@
 # No cell is added, moved or resized.
 set ::env(SIGNOFF_MODE) func
 source flow/scripts/load.tcl
+source flow/scripts/route_globally.tcl
 
 set block [ord::get_db_block]
 set stage_output ports
@@ -61,14 +62,14 @@ foreach port [get_ports *] {
 puts "eco_ports: [llength $chosen] port nets over [format %.0f $threshold] ps get three times the minimum spacing on M2 to M7"
 
 if {[llength $chosen]} {
-  global_route -start_incremental
+  route_globally -start_incremental
   foreach net $chosen {
     $net setNonDefaultRule $port_rule
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental -congestion_report_file $build/congestion_$stage_output.rpt
+  route_globally -end_incremental -congestion_report_file $build/congestion_$stage_output.rpt
   detailed_route -output_drc $build/${stage_output}_drc.rpt -verbose 1
 }
 check_antennas

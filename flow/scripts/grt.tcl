@@ -1,4 +1,5 @@
 source flow/scripts/load.tcl
+source flow/scripts/route_globally.tcl
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -18,10 +19,8 @@ if {$level eq "bgo_top"} {
 # global routing
 # A quarter of each layer's tracks is held back for the detailed router, as the kit's own flow does.
 set_global_routing_layer_adjustment M2-$top_layer 0.25
-# At the top, the north-edge nets cross the north tiles on M7 alone, and the global router's gcell
-# capacity there, cut by the supply via stacks, is lower than the detailed router's tracks (run top-11).
 # The stage keeps what overflow remains and leaves it to the detailed router.
-global_route -congestion_iterations 20 -congestion_report_file $build/congestion.rpt -allow_congestion -verbose
+route_globally -congestion_iterations 20 -congestion_report_file $build/congestion.rpt -allow_congestion -verbose
 
 # repair on global-route parasitics, then the changed nets again
 estimate_parasitics -global_routing
@@ -32,9 +31,9 @@ repair_timing -setup -repair_tns 100 -setup_margin 10
 if {$level ne "bgo_top"} {
   repair_timing -hold -hold_margin 15 -max_buffer_percent 100
 }
-global_route -start_incremental
+route_globally -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt -allow_congestion
+route_globally -end_incremental -congestion_report_file $build/congestion_repair.rpt -allow_congestion
 
 # ASAP7 carries no antenna rules, so this reports the check, never a diode
 check_antennas

@@ -1,0 +1,78 @@
+top-22: the global router kept the north port nets off the tiles
+==================================================================
+
+The port stage of top-21 gave 18 north port nets a wider spacing after
+routing, and ``ahb_hwdata[5]`` had 335.3 ps of slew at SS before it, over the
+320 ps limit. Its wire was taken to cross the north tile on M7, some 83 um.
+The routed database of top-21 shows otherwise.
+
+Cause
+-----
+
+The DEF of top-21's final database gives each north port net's length by
+layer. Of the 268 nets on the north edge, 19 run more than 70 um on M7, and the
+rest go round the tiles::
+
+   ahb_hsel          177.6 um: M2 1.2, M3 9.3, M4 30.7, M5 71.8, M6 60.4, M7 4.3
+   s_axis_tdata[4]   167.9 um: M2 36.9, M3 70.2, M4 5.2, M5 14.3, M6 41.2, M7 0.1
+   ahb_hwdata[0]     from its pin down to M2 in the 4 um strip above tile 3,
+                     34 um east on M2, 80 um down the die's east edge on M3,
+                     and back west in the spine to its buffer under the pin
+
+The global route of top-21's ``cts`` database, written out as guides, takes
+the same paths, so the detailed router only followed them. The router's own
+congestion map after ``global_route`` shows why. Over every tile, M7 has a
+capacity of 9 tracks a gcell and a usage of 9, that is, it is blocked, while
+it has 9 and 3 (the 25% held back) over the channels and the spine. The
+blockage stays when the tile's obstructions on M1 to M6 and its M6 supply pins
+are deleted from the master, and when the supply grid is deleted. It goes
+when the tiles are deleted, or when the master's class is changed from block
+to core for the call::
+
+   M7 at x = 322.5 um, y = 228 226 220 200 180 160 152 148 120 um
+   as a block      9/4 9/3 9/9 9/9 9/9 9/9 9/9 9/3 9/3
+   as a core cell  9/5 9/5 9/5 9/5 9/5 9/5 9/5 9/5 9/3
+
+So this version of the global router blocks every routing layer over an
+instance of a block, whatever its view says, and the north nets could only
+reach the spine through the 8 um channels and the 4 um strips at the die's
+edges, with about twice the wire on the thin lower layers. The analysis of
+top-11, which put the missing capacity down to the supply via stacks, was
+wrong.
+
+Fix
+---
+
+``flow/scripts/route_globally.tcl`` takes the tile as a plain cell for each
+global routing call (the ``grt`` stage, and the incremental routes of the ECO
+and port stages) and makes it a block again at once, so that placement and
+detailed routing see it as before. As a plain cell its obstructions on M1 to
+M6 are still honoured; only M7 opens. The global router's resources on M7 rose
+from 961,623 to 2,246,711 tracks and those of M2 to M6 stayed within 1%::
+
+   M7  before   961623  648956  32.51%      after  2246711  1514872  32.57%
+   M7  demand   5445 (0.84%)                after  31445 (2.08%)
+   total wirelength  500948 um              after  491351 um, no overflow
+
+Judged at global route
+----------------------
+
+The worst slew at each north port and the pins it drives, on global-route
+parasitics of the ``grt`` database (the same estimate before and after)::
+
+   before  235 north ports, over 272 ps: 27, worst m_axis_tdata[57] 367.6 ps
+   after   235 north ports, over 272 ps: 0, worst hclk 168.1 ps
+
+The ``grt`` stage's own report, in the flow's timing mode::
+
+   before  worst slack max 4.41, worst slack min -10.01
+   after   worst slack max 10.28, worst slack min 0.08
+
+The port slew misses (``m_axis_tdata[57]`` 397.7 ps, ``ahb_hrdata[28]``
+385.6 ps and nine more) have left the stage's slew report. The constant nets
+into the tiles' unused address bits remain there, as in top-21; the ECO stage
+gives them tie cells.
+
+The change is a flow script, not the floorplan: pins, tiles, channels and the
+supply grid are those of top-21, and the plan's route for the north nets (over
+the north tiles on M7) is now the one taken.

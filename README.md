@@ -89,11 +89,17 @@ Open:
   ps at FF on `res_data[15]`), so it added no cell and no margin at the top. A
   budget above about 40 ps, or capture clocks at the top taken from a matching
   tree depth, is the next step for the thin hold at the tile boundary.
-- The north port nets still need the port stage, which widens the spacing of
-  those within 15% of the slew limit (18 nets in top-21, 13 in top-20). Pins over the
-  channels between tiles were not tried: the M9 straps (10.8 um pitch) and
-  their via stacks block M7 over the channels as over the tiles, so an 8 um
-  channel offers 3 to 4 um of pin space unless the grid there changes.
+- The north port nets needed the port stage (18 nets in top-21) because the
+  global router blocks every layer over a block, M7 included, so 249 of the
+  268 north nets went round the tiles through the channels and the die's
+  edge, about twice as long (`runs/top-22.rst`). After release 1.0,
+  `flow/scripts/route_globally.tcl` takes the tile as a plain cell for each
+  global routing call. At global
+  route, no north port is left over 85% of the slew limit (27 before, worst
+  367.6 ps, now 168.1 ps). The rebuild with that change (tile from global
+  routing, top-22 from global routing) is not yet signed off, so the tile and
+  the top that `make` builds at this commit are not signed off; release 1.0
+  is.
 - `flow/scripts/load.tcl` marks the tree as built for the stages from `cts`
   to `final` but not for `eco2` and `ports`, so the top's `ports` and `final`
   stages time with ideal clocks in their own logs. The databases are not
