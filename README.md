@@ -122,13 +122,12 @@ Open:
 - One bench run uses a 3.0 ns fabric clock to reach the crossing's held
   address. The interface document gives 2.5 ns and asynchronous clocks, so
   this assumes that a slower fabric clock is allowed.
-- At the top, the via stacks from the tiles' M6 straps to the M9 mesh block M7
-  under every M9 strap, and M7 is the only signal layer over a tile. Global
-  routing kept an overflow there up to run top-11 (`runs/top-10.rst`,
-  `runs/top-11.rst`); with the 72 um spine it has none (top-12 on). The port
-  wires that cross a tile there are long (83 um) and run near the slew limit:
-  the top's last stage widens their spacing where they came within 15% of it
-  (18 nets in top-21, `runs/top-21.rst`).
+- In release 1.0 the global router treated M7 over the tiles as blocked (run
+  top-22), so most north port wires run round the north tiles, up to 178 um,
+  and the top's last stage widened the spacing of the 18 that came within 15%
+  of the slew limit (`runs/top-21.rst`). The earlier reading, that the supply
+  via stacks cut M7's capacity there (`runs/top-10.rst`, `runs/top-11.rst`),
+  was wrong.
 - The flow's own timing mode times the scan enable at 875 ps to every SE pin,
   which neither sign-off mode does, so its setup figure reads about -50 ps on
   the tile. `make stage-timing` reports every stage in the two sign-off modes
