@@ -76,3 +76,14 @@ gives them tie cells.
 The change is a flow script, not the floorplan: pins, tiles, channels and the
 supply grid are those of top-21, and the plan's route for the north nets (over
 the north tiles on M7) is now the one taken.
+
+Detailed route
+--------------
+
+The rebuild from the ``grt`` stage routed with 0 violations. By the DEF of
+its ``routed`` database, 190 of the 269 north nets now run more than 70 um on
+M7 (9 in top-21's ``routed`` database), the median north net is 83.8 um long
+(121.3 um) and the longest 124.9 um (165.3 um)::
+
+   top-21  north nets 269 with >70um M7 9 median length 121.314
+   top-22  north nets 269 with >70um M7 190 median length 83.846
