@@ -87,3 +87,90 @@ M7 (9 in top-21's ``routed`` database), the median north net is 83.8 um long
 
    top-21  north nets 269 with >70um M7 9 median length 121.314
    top-22  north nets 269 with >70um M7 190 median length 83.846
+
+ECO rounds, port stage and sign-off
+-----------------------------------
+
+The stages after global routing ran from the ``grt`` database in a copy of the
+release's build folder, at commit ``971702b``, with the flow's stage commands
+(8 threads each). The tile, whose global routing and ECO scripts changed too,
+was rebuilt from its ``grt`` stage by ``make`` and came out byte for byte as
+in the release (same checksum of ``final.def``, same views). The top's
+``grt`` stage ran twice with the same inputs, once by hand to judge it and
+once by ``make``, with identical logs and databases; the later stages were run
+from the first, and their files were then dated after the second so that make
+takes them as up to date.
+
+::
+
+   stage   top-21                                        top-22
+   eco     139 buffers, 490 hold buffers, 1486 nets      80 buffers, 289 hold buffers, 1011 nets
+           73 router violations left                     70 router violations left
+   eco2    44 buffers, 16 hold buffers, 114 nets, 0 left 1 buffer, 23 hold buffers, 47 nets, 0 left
+   ports   18 port nets over 272 ps                      0 port nets over 272 ps
+
+``signoff run signoff/bgo_top.toml --record`` on the result::
+
+   figures: ... cell_area_um2=5494.7 wire_length_um=4.2346e+05 power_mw=61.423 period_ns=1.25 setup_slack_ns=0.033724 hold_slack_ns=0.01502 ...
+   SIGNOFF PASS bgo_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``signoff run signoff/bgo_tile.toml`` on the rebuilt tile gave SIGNOFF PASS
+(28 passed), with the release's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-21 (release 1.0)
+     - top-22
+   * - setup at SS
+     - +29.1 ps
+     - +33.7 ps
+   * - hold at SS and FF
+     - +15.7 and +10.4 ps
+     - +18.7 and +15.0 ps
+   * - clock pin slew at TT
+     - 43.3 ps
+     - 38.1 ps
+   * - port skew
+     - 40.1 ps
+     - 43.6 ps
+   * - IR drop, VSS
+     - 2.310%
+     - 2.309%
+   * - placed cells
+     - 44,518
+     - 44,213
+   * - wire length
+     - 433,629 um
+     - 423,458 um
+   * - port nets spaced by the port stage
+     - 18
+     - 0
+
+Own checks on the same databases all pass::
+
+   PASS flat_timing: worst setup_func 58.6, hold_func 4.8, regfile_read_setup 757.3, regfile_write_setup 459.1, ...
+   PASS clock_insertion: insertion delay at most 518.8 ps, at u_qout/g_hold[1].entry[59]$_DFF_P_/CLK, at slow, limit 595 ps
+   PASS clock_insertion: insertion delay at most 324.8 ps, at u_factor/tag_row[12]$_DFF_P_/CLK, at fast, limit 595 ps
+   PASS scan_shift: bgo_top, a known pattern through chains of 6224/6224/6224/6223/286 flops, 1 of them inverting
+   PASS fourstate: 618 clk cycles without X or Z on the control outputs, ID 0x42474f01
+   PASS vt_share: SLVT 13.5%, LVT 24.2%, RVT 62.3% of 44213 cells in build/bgo_top/final.odb, SLVT limit 25%
+   PASS tile_outline: tile 82.080 x 74.790 um, ...
+   PASS ir_sum: VDD 0.139 + 1.786 = 1.925%, VSS 0.162 + 2.309 = 2.471%, limit 3.0% per rail
+
+Flat hold fell from +9.2 to +4.8 ps at FF, and its worst path is now a port
+input, not a tile output::
+
+   holdclass func fast port_to_top 4.8 ps from s_axis_tdata[35] to u_stage_fabric/beat_data_q[35]$_DFF_P_/D
+   holdclass func fast tile_to_top 10.4 ps from u_tile_6/res_data[6]$_DFF_P_/QN to res_q_data[198]$_DFF_P_/D
+
+The input wires are now about half as long, so they add less delay, and
+sign-off, which times the top with the tile's views, reads +15.0 ps there.
+Why flat timing reads 10 ps less on a path that lies wholly in the top was
+not analysed; one candidate is the port budgets' reference, the mean clock
+arrival at the registers, which in flat timing takes in the tiles' registers
+too.
+
+Not run: one ``make signoff`` from an empty build folder at this commit; the
+release 1.0 figures stay those of the README's table until it has run.

@@ -31,6 +31,15 @@ empty folder; no stage input changed between the two commits. Later changes
 (an ECO, another speed grade, a derivative) start from the release and its
 scripts.
 
+After the release, global routing passes over the tiles on M7 (run top-22,
+commit `971702b`), so the north port wires cross the tiles as planned instead
+of going round them. Both levels rebuilt from global routing with that change
+give SIGNOFF PASS (top: setup +33.7 ps, hold +15.0 ps at FF, no port net left
+for the port stage, against 18), and the own checks pass; `runs/signoff.csv`
+holds the top's figures from that run. It is not yet the result of one
+`make signoff` from an empty build folder, so the table below stays that of
+release 1.0.
+
 ## Targets and results
 
 The figures come from the clean rebuild at commit `333900d` (run tile-12 for
@@ -85,21 +94,17 @@ that the top's SDC sets on every input (commit `3a33c02`).
 
 Open:
 
-- The tile's 20 ps output hold budget was already met inside the tile (+19.4
-  ps at FF on `res_data[15]`), so it added no cell and no margin at the top. A
-  budget above about 40 ps, or capture clocks at the top taken from a matching
-  tree depth, is the next step for the thin hold at the tile boundary.
-- The north port nets needed the port stage (18 nets in top-21) because the
-  global router blocks every layer over a block, M7 included, so 249 of the
-  268 north nets went round the tiles through the channels and the die's
-  edge, about twice as long (`runs/top-22.rst`). After release 1.0,
-  `flow/scripts/route_globally.tcl` takes the tile as a plain cell for each
-  global routing call. At global
-  route, no north port is left over 85% of the slew limit (27 before, worst
-  367.6 ps, now 168.1 ps). The rebuild with that change (tile from global
-  routing, top-22 from global routing) is not yet signed off, so the tile and
-  the top that `make` builds at this commit are not signed off; release 1.0
-  is.
+- The tile's 20 ps output hold budget was already met inside the tile, so it
+  added no margin at the top. At global route, a budget of 45 ps moves the
+  outputs 25 ps later at FF and leaves 97 ps of output setup at SS, while 75
+  ps leaves only 16.6 ps (`runs/tile-13.rst`). A budget of 45 ps is the next
+  change of the tile's constraints, which rebuilds both levels.
+- The rebuild with global routing over the tiles (top-22) was made from the
+  release's build folder from global routing on; one `make signoff` from an
+  empty folder at that commit has not run.
+- Flat timing's worst hold moved to a port input in top-22 (+4.8 ps at FF,
+  `s_axis_tdata[35]`), where sign-off reads +15.0 ps; the 10 ps between the
+  two on a path wholly in the top has not been analysed (`runs/top-22.rst`).
 - `flow/scripts/load.tcl` marks the tree as built for the stages from `cts`
   to `final` but not for `eco2` and `ports`, so the top's `ports` and `final`
   stages time with ideal clocks in their own logs. The databases are not
