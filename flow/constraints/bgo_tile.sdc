@@ -49,11 +49,11 @@ set spine_inputs [get_ports {rst_n tile_id[*] op_a[*] op_b[*] op_ctl[*] ld_en ld
 set_input_delay {*}$outside -max 875 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
 
-# Output hold budget: the top's registers that capture the tile's outputs are clocked later than the
-# tile's own registers, and the top's hold margin on those paths was thin (run top-20: +7.4 ps at FF in
-# sign-off, from u_tile_4 to res_q_data[150]; +4.2 ps in flat timing), with each ECO round's reroute
-# moving it by up to 15 ps. Each output therefore holds its data 20 ps past the tile's mean clock arrival.
-set output_hold_budget 20
+# Output hold budget: the top's registers that capture the tile's outputs are clocked about 60 ps later
+# than the tile's launch registers, and the top's hold margin on those paths was thin (run top-21: +9.2 ps
+# at FF in flat timing, u_tile_4/res_data[26] to res_q_data[154]). Each output therefore holds its data
+# 45 ps past the tile's mean clock arrival, which leaves about 97 ps of output setup at SS (run tile-14).
+set output_hold_budget 45
 set spine_outputs [get_ports {res_valid res_data[*]}]
 set_output_delay {*}$outside -max 875 $spine_outputs
 set_output_delay {*}$outside -min [expr {-$output_hold_budget}] $spine_outputs

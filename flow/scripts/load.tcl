@@ -74,7 +74,8 @@ if {$::env(STAGE_INPUT) eq "netlist"} {
 # constraints, where a name that matches nothing stops the stage
 # Once the tree is built, clocks are propagated and the port budgets count from the registers' mean
 # clock arrival.
-if {$::env(STAGE_INPUT) in {cts grt routed eco final}} {
+set stages_before_tree {netlist floorplan scan macros pins taps pdn global_place stitch placed}
+if {$::env(STAGE_INPUT) ni $stages_before_tree} {
   set ::clock_tree_built 1
 }
 set sdc_file flow/constraints/$level.sdc
