@@ -167,10 +167,24 @@ input, not a tile output::
 
 The input wires are now about half as long, so they add less delay, and
 sign-off, which times the top with the tile's views, reads +15.0 ps there.
-Why flat timing reads 10 ps less on a path that lies wholly in the top was
-not analysed; one candidate is the port budgets' reference, the mean clock
-arrival at the registers, which in flat timing takes in the tiles' registers
-too.
+
+The difference on this path, which lies wholly in the top, comes from the
+port budgets' reference. The SDC counts each port delay from the register
+whose clock arrival is nearest the mean over the registers that the session
+sees. Sign-off at the top sees the top's registers only, since the tiles are
+blocks there. Flat timing sees the tiles' registers too, which are clocked
+earlier. A flat session at FF on the top-22 databases (func mode, the SDC's
+own procedure) gave::
+
+   mean clock arrival, all 24,902 registers     245.8 ps
+   top's own 4,926 registers                    259.3 ps
+   tiles' 19,976 registers                      242.4 ps
+   reference register chosen                    u_tile_4/u_regfile/g_entry[18].value[25]$_DFF_P_/CLK, 228.4 ps
+
+So in flat timing the port's data is launched from a reference 13.5 ps
+earlier on average than in sign-off, and the port hold reads correspondingly
+worse. The flat figure is the more pessimistic one and is kept as it is. The
+flat check now prints the reference register of each session.
 
 Not run: one ``make signoff`` from an empty build folder at this commit; the
 release 1.0 figures stay those of the README's table until it has run.

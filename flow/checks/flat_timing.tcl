@@ -48,7 +48,7 @@ if {![info exists ::env(FLAT_MODE)]} {
       set stream [open $log]
       set lines [split [read $stream] "\n"]
       close $stream
-      foreach line [lsearch -all -inline -regexp $lines {^holdclass }] {
+      foreach line [lsearch -all -inline -regexp $lines {^(holdclass|reference) }] {
         puts $line
       }
       set found [lsearch -all -inline -regexp $lines {^(flat|regfile|annotation) }]
@@ -131,6 +131,13 @@ if {$parasitics} {
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built $parasitics
 read_sdc flow/constraints/bgo_top.sdc
+
+# Port budgets here count from the mean arrival over every register of the die, tiles included, which
+# comes earlier than sign-off's mean over the top's own registers, so port hold reads worse here.
+foreach {key pin} [array get ::clock_arrival::chosen] {
+  lassign [split $key ,] clock reference
+  puts "reference $mode $corner $clock $reference"
+}
 
 proc worst {side args} {
   set slack none
