@@ -94,22 +94,16 @@ that the top's SDC sets on every input (commit `3a33c02`).
 
 Open:
 
-- The tile's 20 ps output hold budget was already met inside the tile, so it
-  added no margin at the top. At global route, a budget of 45 ps moves the
-  outputs 25 ps later at FF and leaves 97 ps of output setup at SS, while 75
-  ps leaves only 16.6 ps (`runs/tile-13.rst`). A budget of 45 ps is the next
-  change of the tile's constraints, which rebuilds both levels.
+- Since commit `7920866` the tile's outputs hold their data 45 ps past the
+  tile's mean clock arrival (20 ps before). At global route this moved the
+  outputs 25 ps later at FF and left 97 ps of output setup at SS
+  (`runs/tile-13.rst`). The same commit has every stage after the clock tree
+  time with propagated clocks, where the top's `ports` and `final` stages had
+  timed with ideal clocks in their own logs (their databases were not
+  affected). Both levels built from an empty folder at that commit and signed
+  off have not been recorded yet, so the table stays that of release 1.0.
 - The rebuild with global routing over the tiles (top-22) was made from the
-  release's build folder from global routing on; one `make signoff` from an
-  empty folder at that commit has not run.
-- Flat timing's worst hold moved to a port input in top-22 (+4.8 ps at FF,
-  `s_axis_tdata[35]`), where sign-off reads +15.0 ps; the 10 ps between the
-  two on a path wholly in the top has not been analysed (`runs/top-22.rst`).
-- `flow/scripts/load.tcl` marks the tree as built for the stages from `cts`
-  to `final` but not for `eco2` and `ports`, so the top's `ports` and `final`
-  stages time with ideal clocks in their own logs. The databases are not
-  affected, and `make stage-timing` sets it itself. Correcting the list
-  changes a stage input and rebuilds both levels.
+  release's build folder from global routing on, not from an empty folder.
 
 ## Known weaknesses
 
@@ -139,6 +133,11 @@ Open:
   (`runs/top-21.rst`).
 - Hold at the top is thin: +10.4 ps at FF (sign-off) and +9.2 ps in flat
   timing, worst on tile outputs into the top's `res_q_data` registers.
+- Flat timing counts the top's port budgets from the mean clock arrival over
+  every register of the die, 13.5 ps earlier at FF than sign-off's mean over
+  the top's own registers, so a port input's hold reads about 10 ps worse
+  there (+4.8 ps against +15.0 ps on `s_axis_tdata[35]` in top-22,
+  `runs/top-22.rst`).
 - The top synthesizes to 30,773 cells, 1.8 times the statement's estimate of
   17,000 (`runs/cells.rst`).
 
