@@ -230,7 +230,8 @@ clean-top:
 
 # hand-off views of each level: GDS, LEF, Liberty at each corner, netlist, parasitics, the constraints of
 # each sign-off mode as the timer holds them on the final database, and a manifest
-HANDOFF_COMMIT := $(shell git describe --always --dirty --abbrev=7)
+# tags are left out, since a name such as v1.0-7-g7920866 is no commit id
+HANDOFF_COMMIT := $(shell git describe --always --dirty --abbrev=7 --exclude '*')
 HANDOFF_RUN ?= handoff
 
 .PHONY: handoff
