@@ -37,3 +37,4 @@ release-1.0,bgo_top,SIGNOFF PASS (release),29.1,0.0,10.4,0,0,5518,44518,dbd2c94
 top-22,bgo_top,SIGNOFF PASS (rebuilt from global route),33.7,0.0,15.0,0,0,5495,44213,971702b
 tile-13,bgo_tile,global route (output hold budget 75 ps),-50.7,,18.5,0,not routed,3590,,971702b with the budget changed
 tile-14,bgo_tile,global route (output hold budget 45 ps),-51.0,,18.5,0,not routed,3584,,971702b with the budget changed
+tile-15,bgo_tile,SIGNOFF PASS (clean rebuild),40.7,0.0,17.4,0,0,3557,27903,7920866 (stages) and 507803d (sign-off)

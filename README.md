@@ -100,8 +100,11 @@ Open:
   (`runs/tile-13.rst`). The same commit has every stage after the clock tree
   time with propagated clocks, where the top's `ports` and `final` stages had
   timed with ideal clocks in their own logs (their databases were not
-  affected). Both levels built from an empty folder at that commit and signed
-  off have not been recorded yet, so the table stays that of release 1.0.
+  affected). A `make signoff` from an empty folder with these changes has
+  signed off the tile (run tile-15: setup +40.7 ps, hold +17.4 ps at FF,
+  outputs +18.7 ps of hold at FF beyond the budget and +101.2 ps of setup at
+  SS, `runs/top-23.rst`). The top of that run is not yet recorded, so the
+  table stays that of release 1.0.
 - The rebuild with global routing over the tiles (top-22) was made from the
   release's build folder from global routing on, not from an empty folder.
 
