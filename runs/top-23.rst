@@ -68,7 +68,56 @@ and the port buffer). In the release's flat timing the worst output path took
 Top (top-23)
 ------------
 
-The top's flow from the floorplan to the second ECO round ran in the second
-make, with the tile's views of this run. Its sign-off and the own checks had
-not finished when this part of the record was written, so the top's figures
-are not yet recorded here.
+The top's flow ran in the second make, with the tile's views of this run:
+floorplan to global route in 28 minutes, detailed routing in 59 (10,990
+violations after the first pass, 0 after the seventh), then the two ECO rounds
+and the port stage::
+
+   stage   top-22                                        top-23
+   eco     80 buffers, 289 hold buffers, 1011 nets       84 buffers, 724 hold buffers, 1873 nets
+   eco2    1 buffer, 23 hold buffers, 47 nets, 0 left    1 buffer, 17 hold buffers, 36 nets, 0 left
+   ports   0 port nets over 272 ps                       0 port nets over 272 ps
+
+The top's placement and tree are new in this run, so the first ECO round had
+more hold to repair than top-22, which reused the release's placement. The
+``final`` stage's own report, now with propagated clocks, in the flow's
+timing mode: setup +75.1 ps at SS, hold +25.7 ps at SS and +8.9 ps at FF.
+
+Flat timing
+-----------
+
+``flow/checks/flat_timing.tcl`` (the script as of commit ``ddeb8e7``, which
+prints the reference register) on the final databases of this run::
+
+   PASS flat_timing: worst setup_func 94.7, hold_func 2.5, regfile_read_setup 750.5, regfile_write_setup 450.7, regfile_read_hold 21.4, regfile_write_hold 18.5, setup_func_fast 257.6, setup_shift 4425.5, hold_shift 15.2, setup_shift_fast 4662.1 ps
+
+The worst hold path of each class at FF in the functional mode::
+
+   holdclass func fast port_to_top 2.5 ps from s_axis_tdata[48] to u_stage_fabric/beat_data_q[48]$_DFF_P_/D
+   holdclass func fast tile_to_top 10.5 ps from u_tile_7/res_data[22]$_DFF_P_/QN to res_q_data[246]$_DFF_P_/D
+   holdclass func fast top_to_top 14.8 ps from u_factor/u_divsqrt/root[7]$_SDFFE_PP0P_/QN to u_factor/u_divsqrt/result[7]$_SDFFCE_PP0P_/D
+   holdclass func fast top_to_memory 15.7 ps from u_stage_fabric/write_ptr[1]$_SDFFE_PP0P_/QN to u_mem_fabric_0/u_macro/addr_in[0]
+   holdclass func fast tile_to_tile 17.0 ps from u_tile_4/g_lane[0].u_lane/u_fma/s3_exp_base[5]$_DFFE_PP_/QN to u_tile_4/g_lane[0].u_lane/u_fma/valid3$_SDFF_PP0_/SI
+   holdclass func fast top_to_port 55.1 ps from u_ahb/ahb_hrdata[8]$_SDFF_PN0_/QN to ahb_hrdata[8]
+
+The worst port input is lower than in top-22 (+4.8 ps), for the reason given
+in top-22's record. Here the reference register is
+``u_tile_1/g_lane[1].u_lane/u_fma/s5_round_up`` at 223.0 ps, the mean over
+all registers 241.0 ps and over the top's own 256.8 ps.
+
+The tile-to-top class did not gain what the budget gave the tile. The worst
+such path now reads (FF, flat)::
+
+   launch clock at u_tile_7/res_data[22]       213.1 ps
+   clock to QN, two hold buffers, inverter, port buffer   70.2 ps to the tile's pin
+   wire to res_q_data[246]                       0.7 ps, arrival 284.0 ps
+   capture clock 267.3, uncertainty 10.0, pessimism -8.9, hold 5.2   required 273.6 ps
+   slack 10.5 ps
+
+In the release the same class had 59.5 ps inside the tile and 14.2 ps of wire
+in the top, with the capture clock 59.7 ps after the launch. Now the tile
+adds 11 ps, but the top, placed anew, put the capture registers next to the
+tile's pins, and the wire delay there fell by 13.5 ps. The margin on this
+class is now held inside the tile, where no reroute at the top can move it,
+but its size is about what it was (+9.2 ps in the release, +10.4 ps in
+top-22, +10.5 ps here).
