@@ -38,3 +38,4 @@ top-22,bgo_top,SIGNOFF PASS (rebuilt from global route),33.7,0.0,15.0,0,0,5495,4
 tile-13,bgo_tile,global route (output hold budget 75 ps),-50.7,,18.5,0,not routed,3590,,971702b with the budget changed
 tile-14,bgo_tile,global route (output hold budget 45 ps),-51.0,,18.5,0,not routed,3584,,971702b with the budget changed
 tile-15,bgo_tile,SIGNOFF PASS (clean rebuild),40.7,0.0,17.4,0,0,3557,27903,7920866 (stages) and 507803d (sign-off)
+top-23,bgo_top,SIGNOFF PASS (clean rebuild),67.1,0.0,15.0,0,0,5483,44142,507803d

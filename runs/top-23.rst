@@ -4,7 +4,10 @@ tile-15 and top-23: both levels rebuilt from an empty folder
 A fresh clone of the repository at commit ``7920866``, with ``build/`` an empty
 folder under the cache, ran ``make -j2 signoff SIGNOFF_FLAGS=--record``
 (8 threads for every tool, ``signoff run -j 8``). It rebuilt the tile
-(tile-15) from RTL to GDS and signed it off, and synthesized the top.
+(tile-15) from RTL to GDS and signed it off, and synthesized the top. After
+the stop described below, the same make at commit ``507803d``, in the same
+build folder, built the top (top-23) from its floorplan to GDS, signed off
+both levels with ``--record`` and ran the own checks. It ended with status 0.
 
 Changes since tile-12 and top-21
 --------------------------------
@@ -121,3 +124,87 @@ tile's pins, and the wire delay there fell by 13.5 ps. The margin on this
 class is now held inside the tile, where no reroute at the top can move it,
 but its size is about what it was (+9.2 ps in the release, +10.4 ps in
 top-22, +10.5 ps here).
+
+Sign-off
+--------
+
+::
+
+   SIGNOFF PASS bgo_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bgo_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... cell_area_um2=5483.2 wire_length_um=4.2465e+05 power_mw=61.526 period_ns=1.25 setup_slack_ns=0.06711 hold_slack_ns=0.014999 ...
+
+``lock`` compared both levels with the locked limits, and ``goals`` held the
+outlines (4 of 4 at the top). ``record`` wrote ``runs/signoff.csv`` from this
+run. The worst hold at FF at the top is a scan path inside the top
+(``res_q_data[17]`` to ``u_stage_fabric/beat_data_q[56]``, +15.0 ps), and the
+top's ``drc`` check ran on 171 of the die's 851 windows, as in every sign-off
+of the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (tile-12, top-21)
+     - tile-15, top-23
+   * - tile setup at SS, hold at SS and FF
+     - +50.9, +44.7, +17.6 ps
+     - +40.7, +44.0, +17.4 ps
+   * - top setup at SS
+     - +29.1 ps
+     - +67.1 ps
+   * - top hold at SS and FF
+     - +15.7 and +10.4 ps
+     - +27.7 and +15.0 ps
+   * - clock pin slew at TT, tile and top
+     - 26.5 and 43.3 ps
+     - 26.6 and 41.0 ps
+   * - port skew, tile and top
+     - 23.0 and 40.1 ps
+     - 22.6 and 47.7 ps (limit 62.5)
+   * - IR drop summed, VDD and VSS
+     - 1.925% and 2.472%
+     - 1.938% and 2.473%
+   * - placed cells, tile and top
+     - 27,847 and 44,518
+     - 27,903 and 44,142
+   * - top wire length
+     - 423,458 um (top-22)
+     - 424,652 um
+   * - flat timing, setup and hold at FF
+     - +54.0 and +9.2 ps
+     - +94.7 and +2.5 ps
+   * - clock insertion at SS and FF
+     - 524.9 and 326.9 ps
+     - 517.1 and 328.3 ps
+
+Own checks
+----------
+
+::
+
+   PASS flat_timing: worst setup_func 94.7, hold_func 2.5, regfile_read_setup 750.5, regfile_write_setup 450.7, regfile_read_hold 21.4, regfile_write_hold 18.5, ...
+   PASS clock_insertion: insertion delay at most 517.1 ps, at u_factor/u_fma/s3_magnitude[64]$_DFFE_PP_/CLK, at slow, limit 595 ps
+   PASS clock_insertion: insertion delay at most 328.3 ps, at u_factor/d2_bsrc[1]$_DFF_P_/CLK, at fast, limit 595 ps
+   PASS scan_shift: bgo_tile, a known pattern through chains of 625/624/624/624 flops, 1 of them inverting
+   PASS scan_shift: bgo_top, a known pattern through chains of 6224/6224/6224/6223/286 flops, 1 of them inverting
+   PASS fourstate: 618 clk cycles without X or Z on the control outputs, ID 0x42474f01
+   PASS vt_share: SLVT 19.2%, LVT 26.5%, RVT 54.3% of 27903 cells in build/bgo_tile/final.odb, SLVT limit 25%
+   PASS vt_share: SLVT 13.5%, LVT 24.2%, RVT 62.3% of 44142 cells in build/bgo_top/final.odb, SLVT limit 25%
+   PASS tile_outline: tile 82.080 x 74.790 um, aspect 1.097, starting utilization 51.92% (3013.5 of 5804.6 um2), widest channel 8.016 um at the top
+   PASS ir_sum: VDD 0.152 + 1.786 = 1.938%, VSS 0.163 + 2.309 = 2.473%, limit 3.0% per rail
+
+The own checks ran at ``507803d``, whose flat timing script is the one that
+prints the reference register; the flat figures above equal those of the
+separate run of the same script.
+
+Not run or not changed
+----------------------
+
+* No release was cut from this run. Release 1.0 stays at ``dbd2c94``.
+* The flat port hold (+2.5 ps) is the most pessimistic reading of the port
+  budget (see top-22's record); sign-off's port hold at FF is not the binding
+  path and reads above +15.0 ps.
+* The first make's tile stages ran at ``7920866``; the second make found their
+  stamps matching at ``507803d`` and did not rerun them.
+

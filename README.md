@@ -11,7 +11,7 @@ and seven SRAMs, on ASAP7 at 1.25 ns (800 MHz) at SS, 0.63 V, 100 C.
 
 ![final top, cells coloured by module](doc/images/bgo_top_modules.png)
 
-The final top of the clean rebuild (run top-21), cells coloured by module:
+The final top of the clean rebuild (run top-23), cells coloured by module:
 the eight tiles (grey) in two rows, and between them the spine with its seven
 SRAMs (grey). From west to east the spine holds the SpMM staging unit (light orange,
 with its two macros), the feeder (pink), the fabric staging unit (pale blue,
@@ -31,48 +31,48 @@ empty folder; no stage input changed between the two commits. Later changes
 (an ECO, another speed grade, a derivative) start from the release and its
 scripts.
 
-After the release, global routing passes over the tiles on M7 (run top-22,
-commit `971702b`), so the north port wires cross the tiles as planned instead
-of going round them. Both levels rebuilt from global routing with that change
-give SIGNOFF PASS (top: setup +33.7 ps, hold +15.0 ps at FF, no port net left
-for the port stage, against 18), and the own checks pass; `runs/signoff.csv`
-holds the top's figures from that run. It is not yet the result of one
-`make signoff` from an empty build folder, so the table below stays that of
-release 1.0.
+After the release, global routing passes over the tiles on M7 (run top-22),
+so the north port wires cross the tiles as planned instead of going round
+them, and the tile's outputs hold their data 45 ps past its mean clock
+arrival. A `make signoff SIGNOFF_FLAGS=--record` from an empty build folder
+with these changes (runs tile-15 and top-23, commit `507803d`,
+`runs/top-23.rst`) gave SIGNOFF PASS on both levels and passed every own
+check. `runs/signoff.csv` holds that run's figures. No release has been cut
+from it yet.
 
 ## Targets and results
 
-The figures come from the clean rebuild at commit `333900d` (run tile-12 for
-the tile, whose sign-off figures equal those of tile-11, and run top-21 for the
-top), which the release run at commit `dbd2c94` repeated within the `record`
-check's 2%. The table `runs/runs.csv` and the records in `runs/` give each run.
-Timing is sign-off's: extracted parasitics, propagated clocks, 5% derate, 38 ps
-of setup and 10 ps of hold uncertainty.
+The figures come from the clean rebuild at commit `507803d` (runs tile-15
+and top-23), one `make signoff` from an empty build folder; its tile stages
+were built by the same command at commit `7920866`, whose stage inputs are
+identical (`runs/top-23.rst`). The table `runs/runs.csv` and the records in
+`runs/` give each run. Timing is sign-off's: extracted parasitics, propagated
+clocks, 5% derate, 38 ps of setup and 10 ps of hold uncertainty.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | Gram throughput | 4 cycles a row at 2 lanes | 4.000 | bench `workload` |
 | apply throughput | 4 cycles a row at 2 lanes | 4.000 | bench `workload` |
 | factor step | 1,500 cycles | 982 (1,089 at one lane) | bench `workload`, `flow/checks/lanes1.sh` |
-| bench runs | all pass | pass at both levels (16 items at the top, 15 at the tile) | `signoff` bench, top-21, tile-12 |
+| bench runs | all pass | pass at both levels (16 items at the top, 15 at the tile) | `signoff` bench, top-23, tile-15 |
 | mutants | 85% of 30, 70% of 20 control | top 29 of 30 and 18 of 20; tile 30 of 30 and 20 of 20 with its own bench, 29 and 16 by the design's bench alone, which is what `--release` counts | `signoff --only mutants` at commit `3f7a7ae`, `runs/mutants.rst` |
 | coverage | 90% lines and branches | top 99.6% and 99.3%, tile 100% and 100% with its own bench (91.3% branches through the top's bench) | `signoff` coverage at commit `3f7a7ae` |
-| cells | about 241,000 (estimate) | 27,847 a tile, 44,518 at the top, 267,294 in all, placed and routed | tile-12, top-21, `runs/cells.rst` |
+| cells | about 241,000 (estimate) | 27,903 a tile, 44,142 at the top, 267,366 in all, placed and routed | tile-15, top-23, `runs/cells.rst` |
 | tile outline | 1:1 to 1.2:1 at 52% | 82.08 x 74.79 um (1.097), 51.9% | `flow/checks/tile_outline.tcl` |
-| die | at most 83,500 um² (goal) | 360.72 x 229.77 um (82,883 um²), 8.016 um channels; tile 6,139 um² (goal 6,200) | top-21, tile-12, `tile_outline.tcl` |
-| setup, SS | no violation | tile +50.9 ps, top +29.1 ps | tile-12, top-21 |
-| hold, SS and FF | no violation | tile +44.7 and +17.6 ps, top +15.7 and +10.4 ps | tile-12, top-21 |
-| clock insertion, `clk` to every flop | at most 595 ps | 524.9 ps at SS (at `u_qout/g_skid[1].entry[62]`), 326.9 ps at FF; per tile in `runs/tiles.rst` | `flow/checks/clock_insertion.tcl`, top-21 |
-| clock pin slew at TT | at most 60 ps | tile 26.5 ps, top 43.3 ps | tile-12, top-21 |
-| port skew | 5% of the period | tile 23.0 ps, top 40.1 ps at SS (limit 62.5) | tile-12, top-21 |
-| slew, capacitance, fanout | within Liberty and SDC | pass at both levels, every corner and mode | tile-12, top-21 |
-| flat timing across the hierarchy | no violation | pass: setup +54.0 ps, hold +9.2 ps at FF; register files +459.1 ps setup, +18.2 ps hold | `flow/checks/flat_timing.tcl`, top-21 |
-| IR drop | 3% per rail, tile and top summed | tile VDD 0.139%, VSS 0.162%; top VDD 1.786%, VSS 2.310% (of 2.6%); sum VDD 1.925%, VSS 2.472% | tile-12, top-21, `flow/checks/ir_sum.py` |
-| power | none | tile 2.45 mW, top 61.5 mW (55.6 mW of it the SRAMs' Liberty figures) at TT in the sustained workload | tile-12, top-21 |
-| DRC, LVS, routing | clean | clean at both levels, 0 router markers | tile-12, top-21 |
+| die | at most 83,500 um² (goal) | 360.72 x 229.77 um (82,883 um²), 8.016 um channels; tile 6,139 um² (goal 6,200) | top-23, tile-15, `tile_outline.tcl` |
+| setup, SS | no violation | tile +40.7 ps, top +67.1 ps | tile-15, top-23 |
+| hold, SS and FF | no violation | tile +44.0 and +17.4 ps, top +27.7 and +15.0 ps | tile-15, top-23 |
+| clock insertion, `clk` to every flop | at most 595 ps | 517.1 ps at SS (at `u_factor/u_fma/s3_magnitude[64]`), 328.3 ps at FF; per tile in `runs/tiles.rst` | `flow/checks/clock_insertion.tcl`, top-23 |
+| clock pin slew at TT | at most 60 ps | tile 26.6 ps, top 41.0 ps | tile-15, top-23 |
+| port skew | 5% of the period | tile 22.6 ps, top 47.7 ps at SS (limit 62.5) | tile-15, top-23 |
+| slew, capacitance, fanout | within Liberty and SDC | pass at both levels, every corner and mode | tile-15, top-23 |
+| flat timing across the hierarchy | no violation | pass: setup +94.7 ps, hold +2.5 ps at FF (a port input, counted from the die's mean clock arrival); register files +450.7 ps setup, +18.5 ps hold | `flow/checks/flat_timing.tcl`, top-23 |
+| IR drop | 3% per rail, tile and top summed | tile VDD 0.152%, VSS 0.163%; top VDD 1.786%, VSS 2.309% (of 2.6%); sum VDD 1.938%, VSS 2.473% | tile-15, top-23, `flow/checks/ir_sum.py` |
+| power | none | tile 2.45 mW, top 61.5 mW (55.6 mW of it the SRAMs' Liberty figures) at TT in the sustained workload | tile-15, top-23 |
+| DRC, LVS, routing | clean | clean at both levels, 0 router markers | tile-15, top-23 |
 | four-state reset | no unknown control output | pass, 618 cycles | `flow/checks/fourstate.sh` |
-| scan shift | every chain | pass: tile 625/624/624/624, top 6224/6224/6224/6223/286 flops | `flow/checks/scan_shift.sh`, top-21 |
-| SLVT share, final | at most 25% | tile 19.2%, top 13.4% | `flow/checks/vt_share.tcl`, top-21 |
+| scan shift | every chain | pass: tile 625/624/624/624, top 6224/6224/6224/6223/286 flops | `flow/checks/scan_shift.sh`, top-23 |
+| SLVT share, final | at most 25% | tile 19.2%, top 13.5% | `flow/checks/vt_share.tcl`, top-23 |
 
 ## What is closed and what is open
 
@@ -92,21 +92,21 @@ views, GDS and hand-off now also follow their scripts' content rather than
 their dates, and the top's timing views are written without the driving cell
 that the top's SDC sets on every input (commit `3a33c02`).
 
+Since release 1.0, global routing passes over the tiles, the tile's outputs
+hold their data 45 ps past its mean clock arrival (20 ps before), and every
+stage after the clock tree times with propagated clocks. The clean rebuild
+with these changes (tile-15 and top-23) signed off both levels and passed
+every own check, as the table shows. The port stage found no port net near
+the slew limit (18 in release 1.0).
+
 Open:
 
-- Since commit `7920866` the tile's outputs hold their data 45 ps past the
-  tile's mean clock arrival (20 ps before). At global route this moved the
-  outputs 25 ps later at FF and left 97 ps of output setup at SS
-  (`runs/tile-13.rst`). The same commit has every stage after the clock tree
-  time with propagated clocks, where the top's `ports` and `final` stages had
-  timed with ideal clocks in their own logs (their databases were not
-  affected). A `make signoff` from an empty folder with these changes has
-  signed off the tile (run tile-15: setup +40.7 ps, hold +17.4 ps at FF,
-  outputs +18.7 ps of hold at FF beyond the budget and +101.2 ps of setup at
-  SS, `runs/top-23.rst`). The top of that run is not yet recorded, so the
-  table stays that of release 1.0.
-- The rebuild with global routing over the tiles (top-22) was made from the
-  release's build folder from global routing on, not from an empty folder.
+- No release has been cut from the rebuild at `507803d`; release 1.0 at
+  `dbd2c94` stays the hand-off release.
+- The tile's 45 ps budget gave its outputs 11 ps more delay, but the top,
+  placed anew, put the capture registers next to the tile's pins, so the
+  tile-to-top hold class stays at about +10 ps at FF in flat timing (+10.5
+  ps, against +9.2 ps in release 1.0, `runs/top-23.rst`).
 
 ## Known weaknesses
 
@@ -134,13 +134,15 @@ Open:
   which neither sign-off mode does, so its setup figure reads about -50 ps on
   the tile. `make stage-timing` reports every stage in the two sign-off modes
   (`runs/top-21.rst`).
-- Hold at the top is thin: +10.4 ps at FF (sign-off) and +9.2 ps in flat
-  timing, worst on tile outputs into the top's `res_q_data` registers.
+- Hold at the top is thin at FF: +15.0 ps in sign-off (a scan path inside
+  the top), and +10.5 ps in flat timing on tile outputs into the top's
+  `res_q_data` registers (top-23).
 - Flat timing counts the top's port budgets from the mean clock arrival over
   every register of the die, 13.5 ps earlier at FF than sign-off's mean over
   the top's own registers, so a port input's hold reads about 10 ps worse
   there (+4.8 ps against +15.0 ps on `s_axis_tdata[35]` in top-22,
-  `runs/top-22.rst`).
+  `runs/top-22.rst`; +2.5 ps on `s_axis_tdata[48]` in top-23, where the two
+  means are 15.8 ps apart).
 - The top synthesizes to 30,773 cells, 1.8 times the statement's estimate of
   17,000 (`runs/cells.rst`).
 
