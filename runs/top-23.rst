@@ -81,6 +81,12 @@ and the port stage::
    eco2    1 buffer, 23 hold buffers, 47 nets, 0 left    1 buffer, 17 hold buffers, 36 nets, 0 left
    ports   0 port nets over 272 ps                       0 port nets over 272 ps
 
+On the final database with its extracted parasitics, at SS, the worst slew at
+any port or at a pin that a port's net drives is 186.8 ps
+(``s_axis_tdata[58]``), and none of the 304 ports is over 272 ps, 85% of the
+320 ps limit. The port stage therefore had nothing to do, and the worst port
+slew is the same before and after it.
+
 The top's placement and tree are new in this run, so the first ECO round had
 more hold to repair than top-22, which reused the release's placement. The
 ``final`` stage's own report, now with propagated clocks, in the flow's
