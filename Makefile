@@ -46,9 +46,11 @@ build/%.sum: FORCE
 level_rtl = $(addprefix rtl/,$(shell grep -o '[a-z_0-9]*\.sv' flow/$(1)/config.mk))
 SUM_INPUTS_bgo_tile/synth := flow/bgo_tile/config.mk $(call level_rtl,bgo_tile)
 SUM_INPUTS_bgo_top/synth := flow/bgo_top/config.mk flow/bgo_top/canonicalize.tcl $(call level_rtl,bgo_top)
+# ORFS names the netlist and its SDC as two targets of one recipe, which a parallel make runs twice at
+# once (the two runs then race on the memory report), so synthesis runs its own make serially.
 build/%/synth.v: build/%/synth.sum
 	mkdir -p build/$*
-	$(ORFS) DESIGN_CONFIG=flow/$*/config.mk WORK_HOME=build/$*/synth synth 2>&1 | tee build/$*/synth.log
+	$(ORFS) -j1 DESIGN_CONFIG=flow/$*/config.mk WORK_HOME=build/$*/synth synth 2>&1 | tee build/$*/synth.log
 	cp build/$*/synth/results/asap7/$*/base/1_2_yosys.v $@
 	cp build/$*/synth/reports/asap7/$*/base/synth_stat.txt build/$*/synth_stat.txt
 
@@ -301,8 +303,13 @@ signoff-top: signoff-tile build/bgo_top/final.gds build/bgo_top/final.odb handof
 	set +e; signoff run signoff/bgo_top.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-bgo_top.log; \
 	  echo $${PIPESTATUS[0]} > build/signoff-bgo_top.status
 
-own-checks: build/bgo_top/final.odb build/bgo_tile/final.odb
+own-checks: build/bgo_top/final.odb build/bgo_tile/final.odb build/bgo_top/placed.odb build/bgo_tile/placed.odb
 	mkdir -p build/checks; failed=0; \
+	for level in bgo_tile bgo_top; do \
+	  LEVEL=$$level CHECK_STAGE=placed $(OPENROAD) flow/scripts/check_floorplan.tcl > build/checks/floorplan_$$level.log 2>&1 \
+	    || failed=1; \
+	  grep -E '^(FAIL|check_floorplan:)' build/checks/floorplan_$$level.log || failed=1; \
+	done; \
 	sta -no_init -exit flow/checks/flat_timing.tcl 2>&1 | tee build/checks/flat_timing.log | grep -E '^(PASS|FAIL)' || failed=1; \
 	sta -no_init -exit flow/checks/clock_insertion.tcl 2>&1 | tee build/checks/clock_insertion.log | grep -E '^(PASS|FAIL)' || failed=1; \
 	CLOCK_CORNER=fast sta -no_init -exit flow/checks/clock_insertion.tcl 2>&1 | tee build/checks/clock_insertion_fast.log \

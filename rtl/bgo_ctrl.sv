@@ -66,8 +66,10 @@ module bgo_ctrl (
   logic [4:0] flags;
   logic [15:0] gram_rows;
   logic [15:0] apply_rows;
-
-  assign status = {x_valid, failed, not_pd, busy};
+  logic busy_q;
+  logic reset_q1;
+  logic reset_q2;
+  logic status_busy;
 
   // command check
   logic has_step;
@@ -77,6 +79,37 @@ module bgo_ctrl (
   assign accept = cmd_valid & ~busy & has_step &
                   ~((cmd_flags[FLAG_SELF] | cmd_flags[FLAG_CLEAR]) & ~cmd_flags[FLAG_GRAM]) &
                   ~(cmd_flags[FLAG_APPLY] & ~cmd_flags[FLAG_FACTOR] & ~x_valid);
+
+  // STATUS crosses to hclk bit by bit, each bit bounded at one clk period.
+  // NOT_PD, FAILED and X_VALID change only at an accepted command, at the end
+  // of a step, while busy, and at reset. The BUSY that STATUS reports rises
+  // with an accepted command and falls two cycles after busy falls, or two
+  // cycles after reset clears the other bits, so that the hclk side has taken
+  // in the final bits before it can see BUSY fall. These registers follow
+  // busy and reset and take no reset of their own.
+  always_ff @(posedge clk) begin
+    busy_q <= busy;
+    reset_q1 <= reset;
+    reset_q2 <= reset_q1;
+    status_busy <= (accept & ~reset) | busy | busy_q | (status_busy & reset & ~reset_q2);
+  end
+
+  assign status = {x_valid, failed, not_pd, status_busy};
+
+  // Check for the benches: NOT_PD, FAILED and X_VALID do not change on the
+  // edge at which the reported BUSY falls, nor on the edge before it.
+  logic [2:0] status_bits_q1;
+  logic [2:0] status_bits_q2;
+  logic status_busy_q;
+
+  always_ff @(posedge clk) begin
+    status_busy_q <= status[0];
+    status_bits_q1 <= status[3:1];
+    status_bits_q2 <= status_bits_q1;
+    if (status_busy_q & ~status[0]) begin
+      status_bits_settled: assert (status[3:1] == status_bits_q1 && status_bits_q1 == status_bits_q2);
+    end
+  end
 
   // The answer follows BUSY by one cycle, so a host that sees its write
   // complete reads BUSY set.

@@ -47,8 +47,13 @@ reason = "the fabric reset reaches the compute domain through its own two-flop s
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.h_request", "u_cdc.c_acknowledge", "u_ctrl.busy", "u_ctrl.failed", "u_ctrl.not_pd", "u_ctrl.x_valid"]
-reason = "the request and acknowledge toggles of the fabric handshake, and the status bits, each through a two-flop synchronizer"
+from = ["u_cdc.h_request", "u_cdc.c_acknowledge"]
+reason = "the request and acknowledge toggles of the fabric handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.status_busy", "u_ctrl.failed", "u_ctrl.not_pd", "u_ctrl.x_valid"]
+reason = "STATUS, each bit through a two-flop synchronizer of its own. The BUSY that STATUS reports (status_busy) falls two clk cycles after NOT_PD, FAILED and X_VALID last changed, and every path from clk to hclk is bounded at one clk period (1.25 ns) by the SDC, so the other bits reach their first stages at least 1.25 ns before BUSY can, and the hclk edge that first takes BUSY 0 takes the final bits. The assertion status_bits_settled in bgo_ctrl holds the two-cycle order in every bench run."
 
 [[crossing]]
 scheme = "reset"

@@ -187,6 +187,8 @@ module bgo_tb;
   // figures of each command, -1 where the command gives none
   real         fig_gram_interval[MAX_COMMANDS];
   real         fig_apply_interval[MAX_COMMANDS];
+  real         fig_q_interval[MAX_COMMANDS];
+  int          fig_q_longest[MAX_COMMANDS];
   int          fig_factor[MAX_COMMANDS];
   logic [31:0] last_status = '0;
 
@@ -321,6 +323,11 @@ module bgo_tb;
   int  st_first_row[2];
   int  st_last_row[2];
   int  st_w_beats = 0;
+  // Q rows sent on m_axis_: count, cycles of the first and the last, longest interval
+  int  st_q_rows = 0;
+  int  st_q_first = -1;
+  int  st_q_last = -1;
+  int  st_q_longest = 0;
   int  st_last_gram_beat = -1;
   int  st_first_apply_beat = -1;
   int  s_ready_errors = 0;
@@ -333,6 +340,10 @@ module bgo_tb;
       st_last_row[k] = -1;
     end
     st_w_beats = 0;
+    st_q_rows = 0;
+    st_q_first = -1;
+    st_q_last = -1;
+    st_q_longest = 0;
     st_last_gram_beat = -1;
     st_first_apply_beat = -1;
     cmd_s_taken = 0;
@@ -393,6 +404,12 @@ module bgo_tb;
       end
     end
     q_beat++;
+    if (q_beat % 4 == 0) begin
+      if (st_q_rows == 0) st_q_first = cycle;
+      else if (cycle - st_q_last > st_q_longest) st_q_longest = cycle - st_q_last;
+      st_q_last = cycle;
+      st_q_rows++;
+    end
     if (q_rate_rows >= 0 && q_beat % 4 == 0) begin
       if (q_rate_first < 0) q_rate_first = cycle;
       q_rate_last = cycle;
@@ -971,6 +988,8 @@ module bgo_tb;
       end
       fig_gram_interval[cmd_count] = -1.0;
       fig_apply_interval[cmd_count] = -1.0;
+      fig_q_interval[cmd_count] = -1.0;
+      fig_q_longest[cmd_count] = -1;
       fig_factor[cmd_count] = -1;
       cmd_count++;
     end
@@ -1046,13 +1065,20 @@ module bgo_tb;
     tb_idle = 1'b1;
   endtask
 
+  // STATUS of the first read that showed BUSY 0 after a command
+  logic [31:0] first_idle_status;
+
   task automatic do_wait_command_end(int n);
     logic [31:0] status;
     int budget = 20000 + 24 * (cmd_gram_beats[n] + 4 * cmd_gram_rows[n] + cmd_apply_beats[n] + 4 * cmd_apply_rows[n]);
     int deadline = cycle + budget;
+    first_idle_status = 'x;
     forever begin
       do_read_reg(ADDR_STATUS, status, cmd_label(n));
-      if (!status[0]) break;
+      if (!status[0]) begin
+        first_idle_status = status;
+        break;
+      end
       if (cycle > deadline) begin
         fail($sformatf("%s: BUSY still set after %0d cycles, %s", cmd_label(n), budget, pending_text()));
         abandon_command();
@@ -1113,6 +1139,10 @@ module bgo_tb;
     if (cmd_flags[n][4] && status[3:1] !== expected[3:1])
       fail($sformatf("%s: STATUS 0x%01h, expected NOT_PD/FAILED/X_VALID %03b", cmd_label(n), status[3:0],
                      expected[3:1]));
+    // the read that first showed BUSY 0 already shows the command's final bits
+    if (cmd_flags[n][4] && first_idle_status[3:1] !== expected[3:1])
+      fail($sformatf("%s: first STATUS with BUSY 0 was 0x%01h, expected NOT_PD/FAILED/X_VALID %03b", cmd_label(n),
+                     first_idle_status[3:0], expected[3:1]));
 
     if (cmd_flags[n][0]) do_compare_matrix(n, "G", 0, cmd_exp_at[n] + 1, quick);
     if (cmd_flags[n][1]) do_compare_matrix(n, "R", 64, cmd_exp_at[n] + 65, quick);
@@ -1122,6 +1152,10 @@ module bgo_tb;
       fig_gram_interval[n] = real'(st_last_row[0] - st_first_row[0]) / (st_s_rows[0] - 1);
     if (st_s_rows[1] > 1)
       fig_apply_interval[n] = real'(st_last_row[1] - st_first_row[1]) / (st_s_rows[1] - 1);
+    if (st_q_rows > 1) begin
+      fig_q_interval[n] = real'(st_q_last - st_q_first) / (st_q_rows - 1);
+      fig_q_longest[n] = st_q_longest;
+    end
     if (cmd_ctrl[n][0] && cmd_ctrl[n][1] && st_last_gram_beat >= 0 && st_first_apply_beat >= 0)
       fig_factor[n] = st_first_apply_beat - st_last_gram_beat;
     cmd_self = 1'b0;
@@ -1388,6 +1422,9 @@ module bgo_tb;
     nominal = 8.0 / config_value[7:4];
     $display("FIGURE gram_row_cycles %0.3f", fig_gram_interval[best_gram]);
     $display("FIGURE apply_row_cycles %0.3f", fig_apply_interval[best_apply]);
+    // measured only, held to no bar
+    $display("workload: Q rows on m_axis_ of the same pass at %0.4f cycles a row, longest interval %0d cycles",
+             fig_q_interval[best_apply], fig_q_longest[best_apply]);
     $display("FIGURE factor_cycles %0d", worst_factor);
     $display("FIGURE lanes %0d", config_value[7:4]);
     if (fig_gram_interval[best_gram] > nominal)

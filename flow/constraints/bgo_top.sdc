@@ -113,6 +113,9 @@ set_output_delay {*}$fabric -min 0 [get_ports scan_out[4]]
 # Every crossing goes through a two-flop synchronizer or carries data held stable by a toggle handshake, so
 # no hold check applies. The bound of one compute period keeps each crossing's delay below the time the
 # handshake allows, in each mode.
+# STATUS crosses bit by bit: NOT_PD, FAILED and X_VALID settle two compute periods before the BUSY that STATUS
+# reports falls, so this bound of one period also bounds the skew between the status bits below the two
+# periods that the order leaves.
 set_max_delay $compute_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay $compute_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

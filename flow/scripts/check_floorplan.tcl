@@ -491,16 +491,26 @@ if {$level eq "bgo_tile"} {
   set tile_height [microns [$tile_master getHeight]]
   set centre [expr {$die_width / 2}]
 
-  # die from the tile outline
+  # die width from the tile outline; the spine is what the die leaves between the two tile rows and their
+  # 4 um clearances, as the macro placement takes it, and must hold the memories with their 4 um halos
   set width [expr {4 * $tile_width + 3 * 8.0 + 2 * 4.0}]
-  set spine_height 60.0
-  set height [expr {2 * $tile_height + $spine_height + 2 * 4.0}]
-  result [expr {abs($die_width - $width) < 0.432 && abs($die_height - $height) < 0.27}] \
-    [format "die %.3f x %.3f um, from the tile %.3f x %.3f um" $die_width $die_height $width $height]
+  result [expr {abs($die_width - $width) < 0.432}] \
+    [format "die width %.3f um, from the tile %.3f um" $die_width $width]
+  set spine_low [expr {4.0 + $tile_height}]
+  set spine_height [expr {$die_height - 2 * (4.0 + $tile_height)}]
+  set spine_high [expr {$spine_low + $spine_height}]
+  set memory_height 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] ne "bgo_tile"} {
+      set memory_height [expr {max($memory_height, [microns [$master getHeight]])}]
+    }
+  }
+  result [expr {$memory_height > 0 && $spine_height >= $memory_height + 2 * 4.0}] \
+    [format "spine %.3f um high (die %.3f um, tile %.3f um), memories %.3f um with 4 um halos" \
+      $spine_height $die_height $tile_height $memory_height]
 
   # tiles: north row R0 west to east, south row MX, channels and clearance
-  set spine_low [expr {4.0 + $tile_height}]
-  set spine_high [expr {$spine_low + $spine_height}]
   set previous_right {}
   for {set index 0} {$index < 8} {incr index} {
     set tile [$block findInst u_tile_$index]
