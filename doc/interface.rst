@@ -50,12 +50,13 @@ on the rising edge of ``hclk``.
      - in, out, in, in
      - 1, 1, 64, 1
      - ``clk``
-     - fabric stream in (V rows in a Gram pass, W rows in an apply pass)
+     - AXI4-Stream fabric stream in (V rows in a Gram pass, W rows in an
+       apply pass)
    * - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tdata``, ``m_axis_tlast``
      - out, in, out, out
      - 1, 1, 64, 1
      - ``clk``
-     - Q stream out
+     - AXI4-Stream Q stream out
    * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``
      - in
      - 1, 12, 2, 1, 3, 32, 1
@@ -107,7 +108,8 @@ takes one packet of GRAM_ROWS rows from ``s_axis_`` as V. With SELF, V is the
 W row itself, and ``s_axis_tready`` stays low for the whole pass. A pass with
 GRAM_ROWS = 0 takes no beat on either port, adds +0 to every entry of the
 running Gram (with CLEAR the running Gram becomes +0), and goes on with the
-chain.
+chain. One input port may run up to 128 rows ahead of the other at two lanes
+and 16 rows at one lane, and the port that is ahead is then held.
 
 The TLAST check applies to ``s_axis_`` in a pass without SELF and with
 GRAM_ROWS > 0. TLAST is expected on the last beat of row GRAM_ROWS-1 and on no
@@ -163,7 +165,9 @@ Throughput
 With valid held high on the input ports and ready held high on ``m_axis_``,
 every pass takes one row every four cycles at two lanes and one row every
 eight cycles at one lane, measured as the mean interval between accepted rows
-from the first row to the last.
+from the first row to the last. Q rows leave on ``m_axis_`` at the same rate,
+after one pause of at most 8 cycles early in each pass (256 rows at 4.031
+cycles a row, longest interval 12 cycles, in the bench's workload run).
 
 Registers
 ---------
@@ -171,7 +175,9 @@ Registers
 The registers are on the AHB-Lite port. Only 32-bit transfers (HSIZE = 2) to
 word-aligned addresses are supported. Any other size, an address outside the
 map, or a write to a read-only register gets an ERROR response and has no
-effect. IDLE and BUSY transfers get a zero-wait OKAY.
+effect. IDLE and BUSY transfers get a zero-wait OKAY. Cycles of an access are
+counted from the rising edge of ``hclk`` that takes its address phase to the
+one at which HREADYOUT is high, so a zero-wait transfer takes 1.
 
 .. list-table::
    :header-rows: 1
@@ -219,6 +225,7 @@ effect. IDLE and BUSY transfers get a zero-wait OKAY.
 
 GRAM_ROWS and APPLY_ROWS are in the ``hclk`` domain and are taken by the
 command when it is accepted. Bits 31:16 are read as 0 and ignored on write.
+STATUS bits 31:4 and CONFIG bits 31:8 read as 0.
 
 .. list-table:: CTRL
    :header-rows: 1
@@ -256,7 +263,8 @@ command when it is accepted. Bits 31:16 are read as 0 and ignored on write.
      - a command is running
    * - 1
      - NOT_PD
-     - sticky: a pivot of the last factor step was not positive
+     - sticky: a pivot of the factor step of the last command was not
+       positive
    * - 2
      - FAILED
      - sticky: the last command ended on a TLAST mismatch
@@ -267,10 +275,14 @@ command when it is accepted. Bits 31:16 are read as 0 and ignored on write.
 STATUS is carried from the ``clk`` domain through synchronizers. It is
 updated in the ``hclk`` domain within 4 ``hclk`` cycles plus 4 ``clk`` cycles
 of a change. A host that has seen its CTRL write complete with OKAY reads BUSY
-as 1 until the command has ended.
+as 1 until the command has ended. This includes a read whose address phase is
+taken in the cycle in which the write completes. The read that first shows
+BUSY 0 after a command shows that command's final NOT_PD, FAILED and X_VALID.
 
-A CTRL write completes (HREADYOUT high) only after the compute domain has
-accepted or refused the command, in 7 to 11 ``hclk`` cycles (unit bench of the crossings).
+A CTRL write refused for its bits alone (no step, or SELF or CLEAR without
+GRAM) ends with ERROR in 3 ``hclk`` cycles. Any other CTRL write completes
+only after the compute domain has accepted or refused it, in 7 to 11 ``hclk``
+cycles (unit bench of the crossings).
 
 Factor memory window
 ~~~~~~~~~~~~~~~~~~~~
@@ -337,7 +349,9 @@ it. The ``hclk`` side sees the compute domain's reset at most 3 ``hclk``
 cycles after the domain enters it, so an access may still complete with the
 compute domain's answer (OKAY) up to 3 ``hclk`` cycles after that edge, and
 never later. A command accepted in this way is ended by the reset like any
-running command, and BUSY reads 0 once the reset is seen. A window write that
+running command, and BUSY reads 0 once the reset is seen. The ``hclk`` side
+also sees the compute domain leave reset up to 3 ``hclk`` cycles late, and
+until then an access that needs the compute domain gets ERROR. A window write that
 ends with ERROR because of a compute reset may already have changed the
 factor memory, since the memory is not reset.
 
@@ -351,11 +365,13 @@ factor memory, since the memory is not reset.
      - command ended, BUSY, NOT_PD, FAILED and X_VALID cleared, staging and Q
        buffers emptied, port state cleared
      - GRAM_ROWS and APPLY_ROWS kept; an outstanding CTRL or window access
-       ends with ERROR; accesses that need the compute domain get ERROR until
-       it is out of reset
+       ends with ERROR; accesses that need the compute domain (CTRL writes
+       and window accesses) get ERROR until it is out of reset
    * - ``hresetn`` alone
      - a running command goes on to its end; a window access in progress ends
-       without effect on the host side
+       without effect on the host side; a CTRL write or window write in
+       progress may or may not take effect in the compute domain, and STATUS
+       shows whether a command started
      - registers to their reset values, AHB-Lite idle
    * - both
      - as ``rst_n``
@@ -364,6 +380,11 @@ factor memory, since the memory is not reset.
 The memories are not cleared by either reset. After ``rst_n`` the running Gram
 is undefined until a Gram pass with CLEAR, and an apply pass needs a factor
 step first.
+
+Clocks. Either clock may run slower than its rated period, in any ratio, and
+the cycle counts given here hold at the rated periods. Outside reset either
+clock may stop, but ``clk`` must run while a command is busy or while an
+access that needs the compute domain is in progress.
 
 Minimum lengths. ``rst_n`` must stay low for at least 8 ``hclk`` cycles and at
 least 16 ``clk`` cycles. ``hresetn`` must stay low for at least 8 ``hclk``

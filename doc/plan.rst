@@ -337,7 +337,9 @@ Each reset reaches the other domain through its own synchronizer, and both
 ends of every handshake, with the held data, are cleared while either domain is
 in reset. Commands and window accesses cross by a toggle handshake with
 two-flop synchronizers and held data. STATUS bits cross through a synchronizer
-each.
+each, every path bounded at one ``clk`` period. The BUSY that STATUS reports
+falls two ``clk`` cycles after busy falls, or after a compute reset clears the
+other bits, so NOT_PD, FAILED and X_VALID reach the ``hclk`` side first.
 
 The minimum reset lengths in the interface document follow from the slower
 clock: two ``hclk`` edges for the synchronizer of ``rst_n`` into ``hclk``, two
@@ -428,13 +430,14 @@ west to east. Tiles 0 to 3 form the north row from west to east, tiles 4 to 7
 the south row, mirrored (MX) so that their pin edges face the spine. Channels
 between tiles are 8 um (at most 10 um), and 4 um of clearance is left at each
 die edge. The
-spine is 60 um high. The 42 um SRAMs stand centred in it, and every net between
-the spine centre and its east end passes the Q macros in the 9 um channels above
-and below them, since the macros block M1 to M4 and the supply via stacks take
-part of M6. A 50 um spine, with 4 um channels, overflowed global routing there
-(runs top-09 and top-10). With the measured 82.08 x 74.79 um tile the die is
-4 x 82.08 + 3 x 8 + 2 x 4 = 360.72 um wide and 2 x 74.79 + 60 + 2 x 4 = 217.62 um
-high.
+spine is 72 um high. The 42 um SRAMs stand centred in it, and every net between
+the spine centre and its east end passes the Q macros in the 15 um channels
+above and below them, since the macros block M1 to M4 and the supply via stacks
+take part of M6. A 50 um spine overflowed global routing there (run top-10), and
+at 60 um the detailed router took nets of the factor unit round the tiles (run
+top-11). With the measured 82.08 x 74.79 um tile the die is
+4 x 82.08 + 3 x 8 + 2 x 4 = 360.72 um wide and 229.77 um high, the row-grid step
+above 2 x 74.79 + 72 + 2 x 4 = 229.58 um.
 
 .. list-table:: spine
    :header-rows: 1

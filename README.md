@@ -121,9 +121,6 @@ Open:
   that answer up to 3 `hclk` cycles after the compute domain enters reset, and a
   window write that ends in ERROR because of that reset may have changed the
   factor memory (interface document, Resets).
-- One bench run uses a 3.0 ns fabric clock to reach the crossing's held
-  address. The interface document gives 2.5 ns and asynchronous clocks, so
-  this assumes that a slower fabric clock is allowed.
 - In release 1.0 the global router treated M7 over the tiles as blocked (run
   top-22), so most north port wires run round the north tiles, up to 178 um,
   and the top's last stage widened the spacing of the 18 that came within 15%
