@@ -64,6 +64,25 @@ five are caught by a bench of the tile's own (below), which ``signoff`` counts
 as an ``[[extra_bench]]``: it binds in every run except ``--release``, where the
 tile stays at 29 of 30 and 16 of 20, both above their bars as before.
 
+After the STATUS change (RTL and benches as at commit ``367aa31``, which moved
+the lines of ``bgo_ctrl.sv`` by 33; coverage and mutants together, ``-j 5``),
+the top keeps the same three survivors, and the new registers of
+``bgo_ctrl`` (``busy_q``, ``reset_q1``, ``reset_q2``, ``status_busy``) were not
+drawn::
+
+   PASS  coverage     3 of 3 items passed, 42 s
+   PASS  mutants      2 of 2 items passed, 391 s
+   all      96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+   control  90 % (at least 70), 18 of 20 caught (0 others proved equivalent, 1 set aside)
+   note: survivor 18 (all): rtl/bgo_sram_256x64.sv:10: u_mem_spmm_1.we stuck at 1 at pin we_in of u_mem_spmm_1.u_macro
+   note: survivor 93 (control): rtl/bgo_factor.sv:981: '!ds_op' inverted, in the logic of u_factor.pivot_pending
+   note: survivor 107 (control): rtl/bgo_ctrl.sv:288: u_cdc.win_valid inverted in 'win_valid & ~busy', in the logic of u_ctrl.win_wait
+
+A mutant of those registers that makes the reported BUSY fall one cycle early
+(``busy_q`` stuck at 0, say) would change no bench result, since the benches'
+synchronizers all resolve in two edges and the assertion that holds the order
+is left out of the mutants' RTL. Such a mutant would survive.
+
 The bench check passes with the new tests at both levels
 (``--only lock,design,bench``: top 16 of 16 items in 66 s, tile 15 of 15 in
 68 s; with coverage at the top, lines 99.614 % and branches 99.293 %).
@@ -188,10 +207,10 @@ Top, survivor 93: the pending-pivot flag cleared by the reciprocal
 
 Top, survivor 107: the window wait set while no window request is due
    ``win_wait`` is read only as ``win_wait & fwin_done`` (``rtl/bgo_ctrl.sv``
-   lines 260, 261 and 274). The mutant sets it in every cycle with
-   ``~win_valid & ~busy`` (line 255) and clears it on ``fwin_done`` only when
+   lines 293, 294 and 307). The mutant sets it in every cycle with
+   ``~win_valid & ~busy`` (line 288) and clears it on ``fwin_done`` only when
    that fails. ``fwin_valid`` keeps the unmutated ``win_valid & ~busy``
-   (line 254).
+   (line 287).
 
    ``fwin_done`` (``rtl/bgo_factor.sv`` line 1078) follows S_WINDOW (lines 286
    to 287), which the factor unit enters only from S_IDLE on ``fwin_valid``
