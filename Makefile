@@ -48,16 +48,25 @@ SUM_INPUTS_bgo_tile/synth := flow/bgo_tile/config.mk $(call level_rtl,bgo_tile)
 SUM_INPUTS_bgo_top/synth := flow/bgo_top/config.mk flow/bgo_top/canonicalize.tcl $(call level_rtl,bgo_top)
 # ORFS names the netlist and its SDC as two targets of one recipe, which a parallel make runs twice at
 # once (the two runs then race on the memory report), so synthesis runs its own make serially.
-build/%/synth.v: build/%/synth.sum
+# The netlist is replaced only when its content changes, so that an RTL change that synthesis removes
+# (a bench assertion, say) leaves the layout stages as they are; synth.done records the synthesis run.
+.PRECIOUS: build/%/synth.done
+build/%/synth.done: build/%/synth.sum
 	mkdir -p build/$*
 	$(ORFS) -j1 DESIGN_CONFIG=flow/$*/config.mk WORK_HOME=build/$*/synth synth 2>&1 | tee build/$*/synth.log
-	cp build/$*/synth/results/asap7/$*/base/1_2_yosys.v $@
+	cp build/$*/synth/results/asap7/$*/base/1_2_yosys.v build/$*/synth.v.new
+	if cmp -s build/$*/synth.v.new build/$*/synth.v; then rm build/$*/synth.v.new; \
+	  else mv build/$*/synth.v.new build/$*/synth.v; fi
 	cp build/$*/synth/reports/asap7/$*/base/synth_stat.txt build/$*/synth_stat.txt
+	touch $@
+
+build/%/synth.v: build/%/synth.done
+	@test -s $@
 
 TILE_INTERFACE := build/bgo_tile/interface/bgo_tile.lef build/bgo_tile/interface/bgo_tile_slow.lib
 SUM_INPUTS_bgo_top/tile_interface := $(TILE_INTERFACE)
 build/bgo_top/tile_interface.sum: $(TILE_INTERFACE)
-build/bgo_top/synth.v: build/bgo_top/tile_interface.sum
+build/bgo_top/synth.done: build/bgo_top/tile_interface.sum
 
 # own stages, each from the previous stage's database
 # stage LEVEL, OUTPUT, INPUT (netlist or a stage), SCRIPT

@@ -97,16 +97,26 @@ module bgo_ctrl (
   assign status = {x_valid, failed, not_pd, status_busy};
 
   // Check for the benches: NOT_PD, FAILED and X_VALID do not change on the
-  // edge at which the reported BUSY falls, nor on the edge before it.
+  // edge at which the reported BUSY falls, nor on the edge before it. The
+  // check starts once reset has held for four cycles, since a simulation
+  // that starts from random register values may break the order before
+  // reset has acted. Its registers feed nothing else, and synthesis, which
+  // drops the assertion, removes them.
   logic [2:0] status_bits_q1;
   logic [2:0] status_bits_q2;
   logic status_busy_q;
+  logic [2:0] status_check_resets = 3'd0;
+  logic status_check_armed = 1'b0;
 
   always_ff @(posedge clk) begin
     status_busy_q <= status[0];
     status_bits_q1 <= status[3:1];
     status_bits_q2 <= status_bits_q1;
-    if (status_busy_q & ~status[0]) begin
+    if (~status_check_armed) begin
+      status_check_resets <= reset ? status_check_resets + 3'd1 : 3'd0;
+      status_check_armed <= reset & status_check_resets == 3'd4;
+    end
+    if (status_check_armed & status_busy_q & ~status[0]) begin
       status_bits_settled: assert (status[3:1] == status_bits_q1 && status_bits_q1 == status_bits_q2);
     end
   end

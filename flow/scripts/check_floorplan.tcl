@@ -613,7 +613,14 @@ if {$level eq "bgo_tile"} {
 
   # pin sides
   check_pins {w_*} west {M4 M6} $spine_low $spine_high
-  check_pins {s_axis_* m_axis_* clk} north {M7} [expr {$centre - 40}] [expr {$centre + 40}]
+  # the stream ports and clk above the spine's centre region, which runs from the west end of the fabric
+  # staging macros to the east end of the Q macros
+  if {[dict exists $boxes u_mem_fabric_0] && [dict exists $boxes u_mem_q_1]} {
+    check_pins {s_axis_* m_axis_* clk} north {M7} [lindex [dict get $boxes u_mem_fabric_0] 0] \
+      [lindex [dict get $boxes u_mem_q_1] 2]
+  } else {
+    result 0 "no fabric or Q macro to bound the stream ports"
+  }
   check_pins {ahb_* hclk hresetn rst_n scan_en test_mode scan_in* scan_out*} north {M7} $centre $die_width
   set all_ports [llength [signal_ports]]
   set placed 0
