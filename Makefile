@@ -109,18 +109,24 @@ $(eval $(call stage,bgo_top,eco,routed,eco))
 # are routed again, with no cell changed (run top-18).
 $(eval $(call stage,bgo_top,eco2,eco,eco))
 $(eval $(call stage,bgo_top,ports,eco2,eco_ports))
-$(eval $(call stage,bgo_top,final,ports,final))
+# Then the nets that the last detailed route left with a violation, and the clock nets with a register
+# clock pin within 10% of the slew limit at TT, are routed again, the clock nets above the SRAMs, with no
+# cell changed (run top-24).
+$(eval $(call stage,bgo_top,fix,ports,fix))
+$(eval $(call stage,bgo_top,final,fix,final))
 
 # global routing passes over the tile
 $(foreach level,bgo_tile bgo_top,$(foreach stage,grt eco,$(eval SUM_INPUTS_$(level)/$(stage) += flow/scripts/route_globally.tcl)))
 SUM_INPUTS_bgo_top/eco2 += flow/scripts/route_globally.tcl
 SUM_INPUTS_bgo_top/ports += flow/scripts/route_globally.tcl
+SUM_INPUTS_bgo_top/fix += flow/scripts/route_globally.tcl
 
 # the ECO stage extracts in a session of its own
 SUM_INPUTS_bgo_tile/eco += flow/scripts/extract.tcl
 SUM_INPUTS_bgo_top/eco += flow/scripts/extract.tcl
 SUM_INPUTS_bgo_top/eco2 += flow/scripts/extract.tcl
 SUM_INPUTS_bgo_top/ports += flow/scripts/extract.tcl
+SUM_INPUTS_bgo_top/fix += flow/scripts/extract.tcl
 
 # stage targets by level
 synth-tile: build/bgo_tile/synth.v
@@ -196,7 +202,7 @@ timing-tile timing-top: timing-%: build/bgo_%/placed.odb flow/scripts/report_tim
 # timing of each stage from placement on, in both sign-off modes, one session a mode
 # The summary lines of every stage are gathered in build/LEVEL/stage_timing.txt.
 STAGES_bgo_tile := placed cts grt routed eco final
-STAGES_bgo_top := placed cts grt routed eco eco2 final
+STAGES_bgo_top := placed cts grt routed eco eco2 fix final
 .PHONY: stage-timing
 stage-timing: build/bgo_tile/stage_timing.txt build/bgo_top/stage_timing.txt
 
