@@ -41,6 +41,15 @@ touched.
      - ``u_tile_5`` placed R0 in the top's placed database
      - ``check_floorplan.tcl``
      - ``FAIL: u_tile_5 R0 at (94.128, 4.000), expected MX at y 4.000``
+   * - floorplan check of the top, nothing placed
+     - the top's floorplan database given as the placed one (``CHECK_STAGE=floorplan``), top-24
+     - ``check_floorplan.tcl``
+     - ``FAIL: u_tile_0 R0 at (0.000, 0.000), expected R0 at y 150.980`` and 31 more ``FAIL`` lines, then a
+       Tcl error, exit 1
+   * - fix stage without a detailed route report
+     - the top's port-stage database alone in a scratch folder (``BUILD_DIR``), top-24
+     - ``fix.tcl``
+     - ``fix: no detailed route report of the stages eco, eco2 or ports``, exit 1
    * - parasitics of the flat design (``annotation.tcl``, in the clock insertion and flat timing checks)
      - the tile's SPEF given as the top's (``TOP_SPEF=build/bgo_tile/final.spef``), top-11
      - ``clock_insertion.tcl``

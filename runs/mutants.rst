@@ -78,6 +78,10 @@ drawn::
    note: survivor 93 (control): rtl/bgo_factor.sv:981: '!ds_op' inverted, in the logic of u_factor.pivot_pending
    note: survivor 107 (control): rtl/bgo_ctrl.sv:288: u_cdc.win_valid inverted in 'win_valid & ~busy', in the logic of u_ctrl.win_wait
 
+The sign-off of run top-24 (commit ``04807bf``, where the check's arming moved
+the lines by 10 more) drew the same three survivors, the window wait's at
+``rtl/bgo_ctrl.sv:298``, with 29 of 30 and 18 of 20 caught.
+
 A mutant of those registers that makes the reported BUSY fall one cycle early
 (``busy_q`` stuck at 0, say) would change no bench result, since the benches'
 synchronizers all resolve in two edges and the assertion that holds the order
@@ -207,10 +211,10 @@ Top, survivor 93: the pending-pivot flag cleared by the reciprocal
 
 Top, survivor 107: the window wait set while no window request is due
    ``win_wait`` is read only as ``win_wait & fwin_done`` (``rtl/bgo_ctrl.sv``
-   lines 293, 294 and 307). The mutant sets it in every cycle with
-   ``~win_valid & ~busy`` (line 288) and clears it on ``fwin_done`` only when
+   lines 303, 304 and 317). The mutant sets it in every cycle with
+   ``~win_valid & ~busy`` (line 298) and clears it on ``fwin_done`` only when
    that fails. ``fwin_valid`` keeps the unmutated ``win_valid & ~busy``
-   (line 287).
+   (line 297).
 
    ``fwin_done`` (``rtl/bgo_factor.sv`` line 1078) follows S_WINDOW (lines 286
    to 287), which the factor unit enters only from S_IDLE on ``fwin_valid``

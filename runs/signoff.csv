@@ -26,11 +26,11 @@ bgo_top,die_area_um2,82882.6
 bgo_top,excepted_endpoints,488
 bgo_top,exceptions,8
 bgo_top,gram_lane_cycles,8
-bgo_top,hold_slack_ns,0.011072
+bgo_top,hold_slack_ns,0.00383
 bgo_top,max_delays_ns,11.25
 bgo_top,period_ns,1.25
-bgo_top,power_mw,61.5004
-bgo_top,setup_slack_ns,0.010995
+bgo_top,power_mw,61.5003
+bgo_top,setup_slack_ns,0.015025
 bgo_top,synth_cells,30779
 bgo_top,timed_endpoints,24780
-bgo_top,wire_length_um,418399
+bgo_top,wire_length_um,418350
