@@ -569,6 +569,10 @@ the targets that it does not measure:
    * - ``scan_shift.sh``
      - a pattern through every scan chain of the final netlists
      - no mismatch
+   * - ``flow/scripts/check_floorplan.tcl``
+     - utilization, outline, spine, macro places, orientations and halos, pin
+       sides, scan chains and routing layers of each placed level
+     - as this plan gives them
 
 RTL freeze
 ~~~~~~~~~~
@@ -589,6 +593,13 @@ the one-lane build and the four-state check pass. The other causes were
 settled by synthesis settings of the top (``runs/top-14.rst``). The tile's RTL
 is unchanged.
 
+A second change followed, at commits ``367aa31`` and ``b649d9b``: the BUSY that
+STATUS reports falls two ``clk`` cycles after the other STATUS bits settle, so
+that a host never reads BUSY 0 with an ended command's old bits. The fault was
+found in the crossing's design, and the assertion that holds the order fails 4
+of the 12 bench runs without the change (``runs/top-24.rst``). The tile's RTL
+is unchanged.
+
 Release 1.0
 ~~~~~~~~~~~
 
@@ -598,4 +609,15 @@ sign-off is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
 it, which passed at both levels with every own check
 (``runs/release-1.0.rst``). An ECO, a faster speed grade or a derivative starts
 from this commit and its scripts, with the frozen databases rebuilt by
-``make``.
+``make``. Release 1.0 has the STATUS fault described above.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 is the commit tagged ``v1.1``, with the STATUS change. Its stage
+inputs are those of the clean rebuild at commit ``04807bf`` (runs tile-16 and
+top-24), and its sign-off is ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout of it with that rebuild's build folder, whose content stamps
+rerun only the hand-off, the sign-offs and the own checks
+(``runs/release-1.1.rst``). An ECO, a faster speed grade or a derivative starts
+from this release and its scripts.

@@ -20,34 +20,32 @@ assembly (cyan), the AHB port (green) and crossings (red) in the north-east,
 and the factor unit's macro at the east end. Routed pictures of both levels
 are in `doc/images/`.
 
-**Release 1.0** is commit `dbd2c94`, tagged `v1.0`, and both levels are signed
-off there. A clean checkout of that commit ran `make signoff
-SIGNOFF_FLAGS=--release`, which wrote the hand-off views of both levels, gave
-SIGNOFF PASS under the release bars on `bgo_tile` (28 checks) and on `bgo_top`
-(30 checks), and passed every own check (`runs/release-1.0.rst`). Its build
-folder was that of the clean rebuild at commit `333900d` (runs tile-12 and
-top-21, `runs/top-21.rst`), which had made both levels from RTL to GDS in an
-empty folder; no stage input changed between the two commits. Later changes
-(an ECO, another speed grade, a derivative) start from the release and its
-scripts.
+This commit is **release 1.1** (tag `v1.1`). Both levels are signed off from
+a clean checkout. One `make signoff SIGNOFF_FLAGS=--record` from an empty
+build folder (runs tile-16 and top-24, commit `04807bf`, `runs/top-24.rst`)
+rebuilt the tile and the top from RTL to GDS, and `signoff run` gave SIGNOFF
+PASS on `bgo_tile` (27 checks) and on `bgo_top` (29 checks), both with the
+outline goal, and wrote `runs/signoff.csv`. No stage input has changed since
+that commit. The release run is `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of this commit, with the rebuild's build folder, whose content
+stamps rerun only the hand-off, the sign-offs and the own checks; its record
+is `runs/release-1.1.rst`. Later changes (an ECO, another speed grade, a
+derivative) start from this release and its scripts.
 
-Release 1.0 has a fault that is mended since: a host polling STATUS could,
-for one `hclk` cycle, read BUSY 0 with the ended command's old NOT_PD, FAILED
-or X_VALID, because the four STATUS bits cross to `hclk` in independent
-synchronizers and could change on the edge at which BUSY fell. The BUSY that
-STATUS reports now falls two `clk` cycles after the other bits have settled
-(commit `367aa31`, interface document, section STATUS).
+Release 1.1 mends a fault of release 1.0 (commit `dbd2c94`, tag `v1.0`,
+`runs/release-1.0.rst`): a host polling STATUS could, for one `hclk` cycle,
+read BUSY 0 with the ended command's old NOT_PD, FAILED or X_VALID, because the
+four STATUS bits cross to `hclk` in independent synchronizers and could change
+on the edge at which BUSY fell. The BUSY that STATUS reports now falls two
+`clk` cycles after the other bits have settled (commit `367aa31`, interface
+document, section STATUS).
 
-After the release, global routing passes over the tiles on M7 (run top-22),
-so the north port wires cross the tiles as planned instead of going round
-them, the tile's outputs hold their data 45 ps past its mean clock arrival,
-and a stage after the port stage routes again the nets that the last
+Since release 1.0, global routing also passes over the tiles on M7 (run
+top-22), so the north port wires cross the tiles as planned instead of going
+round them, the tile's outputs hold their data 45 ps past its mean clock
+arrival, and a stage after the port stage routes again the nets that the last
 detailed route left with a violation and the clock nets near the slew limit
-(run top-24). A `make signoff SIGNOFF_FLAGS=--record` from an empty build
-folder with all these changes (runs tile-16 and top-24, commit `04807bf`,
-`runs/top-24.rst`) gave SIGNOFF PASS on both levels and passed every own
-check. `runs/signoff.csv` holds that run's figures. No release has been cut
-from it yet.
+(run top-24).
 
 ## Targets and results
 
@@ -110,19 +108,13 @@ final NOT_PD, FAILED and X_VALID. The assertion `status_bits_settled` in
 `rtl/bgo_ctrl.sv` holds the order in every bench run; with the old STATUS it
 fails 4 of the 12 runs (`runs/top-24.rst`).
 
-Since release 1.0, global routing passes over the tiles, the tile's outputs
-hold their data 45 ps past its mean clock arrival (20 ps before), every stage
-after the clock tree times with propagated clocks, and the top's stage `fix`
-routes again what the last detailed route left with a violation and the clock
-nets near the slew limit. The clean rebuild with these changes and the STATUS
-change (tile-16 and top-24) signed off both levels and passed every own check,
-as the table shows. Its first sign-off of the top had failed on one routing
-short and a clock pin slew of 60.8 ps, which the stage `fix` was written for.
+The clean rebuild with the changes since release 1.0 (tile-16 and top-24)
+signed off both levels and passed every own check, as the table shows. Its
+first sign-off of the top had failed on one routing short and a clock pin slew
+of 60.8 ps, which the stage `fix` was written for.
 
 Open:
 
-- No release has been cut from the rebuild at `04807bf`; release 1.0 at
-  `dbd2c94`, which has the STATUS fault, stays the last release.
 - Hold at the top is +3.8 ps at FF, in sign-off and in flat timing, on the
   input `ahb_hwdata[16]`, whose wire the stage `fix` rerouted while it repaired
   a neighbouring violation; no hold repair runs after that stage.
