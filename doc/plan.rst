@@ -614,10 +614,9 @@ from this commit and its scripts, with the frozen databases rebuilt by
 Release 1.1
 ~~~~~~~~~~~
 
-Release 1.1 is the commit tagged ``v1.1``, with the STATUS change. Its stage
-inputs are those of the clean rebuild at commit ``04807bf`` (runs tile-16 and
-top-24), and its sign-off is ``make signoff SIGNOFF_FLAGS=--release`` from a
-clean checkout of it with that rebuild's build folder, whose content stamps
-rerun only the hand-off, the sign-offs and the own checks
-(``runs/release-1.1.rst``). An ECO, a faster speed grade or a derivative starts
+Release 1.1 is commit ``4c9cb5d``, tagged ``v1.1``, with the STATUS change. Its
+stage inputs are those of the clean rebuild at commit ``04807bf`` (runs tile-16
+and top-24), and its sign-off is ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout of it with that rebuild's build folder, which passed at both
+levels with every own check (``runs/release-1.1.rst``). An ECO, a faster speed grade or a derivative starts
 from this release and its scripts.

@@ -42,3 +42,4 @@ top-23,bgo_top,SIGNOFF PASS (clean rebuild),67.1,0.0,15.0,0,0,5483,44142,507803d
 tile-16,bgo_tile,SIGNOFF PASS (clean rebuild),40.7,0.0,17.4,0,0,3557,27903,367aa31 (stages) and 04807bf (sign-off)
 top-24,bgo_top,SIGNOFF FAIL (one routing short; clock pin slew 60.8 ps),11.0,0.0,11.1,0,1,5488,44240,b649d9b
 top-24,bgo_top,SIGNOFF PASS (fix stage added),15.0,0.0,3.8,0,0,5488,44240,04807bf
+release-1.1,both,SIGNOFF PASS under --release (28 and 30 checks),15.0,0.0,3.8,0,0,5488,44240,4c9cb5d

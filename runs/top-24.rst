@@ -215,7 +215,8 @@ Other changes found on the way
 Not run or not changed
 ----------------------
 
-* No release was cut from this run. Release 1.0 stays at ``dbd2c94``.
+* Release 1.1 (commit ``4c9cb5d``, ``runs/release-1.1.rst``) was signed off under
+  the release bars with this run's build folder.
 * Hold at the top is +3.8 ps at FF on one port input (``ahb_hwdata[16]``) after
   the fix stage's reroute; no ECO round follows that stage.
 * Top setup is +15.0 ps at SS, on the path from ``m_axis_tready`` to the clock

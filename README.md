@@ -20,17 +20,16 @@ assembly (cyan), the AHB port (green) and crossings (red) in the north-east,
 and the factor unit's macro at the east end. Routed pictures of both levels
 are in `doc/images/`.
 
-This commit is **release 1.1** (tag `v1.1`). Both levels are signed off from
-a clean checkout. One `make signoff SIGNOFF_FLAGS=--record` from an empty
-build folder (runs tile-16 and top-24, commit `04807bf`, `runs/top-24.rst`)
-rebuilt the tile and the top from RTL to GDS, and `signoff run` gave SIGNOFF
-PASS on `bgo_tile` (27 checks) and on `bgo_top` (29 checks), both with the
-outline goal, and wrote `runs/signoff.csv`. No stage input has changed since
-that commit. The release run is `make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout of this commit, with the rebuild's build folder, whose content
-stamps rerun only the hand-off, the sign-offs and the own checks; its record
-is `runs/release-1.1.rst`. Later changes (an ECO, another speed grade, a
-derivative) start from this release and its scripts.
+**Release 1.1** is commit `4c9cb5d`, tagged `v1.1`, and both levels are signed
+off there. A clean checkout of that commit ran `make signoff
+SIGNOFF_FLAGS=--release`, which wrote the hand-off views of both levels, gave
+SIGNOFF PASS under the release bars on `bgo_tile` (28 checks) and on `bgo_top`
+(30 checks), and passed every own check (`runs/release-1.1.rst`). Its build
+folder was that of the clean rebuild at commit `04807bf` (runs tile-16 and
+top-24, `runs/top-24.rst`), which had made both levels from RTL to GDS in an
+empty folder; no stage input changed between the two commits. Later changes
+(an ECO, another speed grade, a derivative) start from the release and its
+scripts.
 
 Release 1.1 mends a fault of release 1.0 (commit `dbd2c94`, tag `v1.0`,
 `runs/release-1.0.rst`): a host polling STATUS could, for one `hclk` cycle,
