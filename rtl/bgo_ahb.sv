@@ -111,7 +111,7 @@ module bgo_ahb (
     end else if (at_config) begin
       read_value = {24'd0, CONFIG_LANES, CONFIG_TILES};
     end else if (at_status) begin
-      read_value = {28'd0, h_status};
+      read_value = {28'd0, h_status & {4{~h_compute_reset}}};
     end else if (at_gram_rows) begin
       read_value = {16'd0, write_gram_rows ? ahb_hwdata[15:0] : gram_rows};
     end else if (at_apply_rows) begin

@@ -652,6 +652,8 @@ module bgo_tb;
   int  hrst_pulse_len = HRST_CYCLES;
   real t_hrelease = -1.0;
   real t_hfirst_edge = -1.0;
+  real t_ctrl_accepted = -1.0;
+  int  status_reads_in_reset = 0;
 
   function automatic int ahb_push(logic [1:0] trans, logic sel, logic [11:0] addr, logic write,
                                   logic [2:0] size, logic [31:0] wdata, real not_before = 0.0);
@@ -679,6 +681,20 @@ module bgo_tb;
     rq_done[id] = 1'b1;
     rq_aborted[id] = 1'b1;
     rq_t_done[id] = t_hedge;
+  endfunction
+
+  // Once the hclk side has seen a compute reset, at most 3 hclk cycles after
+  // the domain enters it, STATUS reads 0 until a CTRL write accepted after the
+  // domain has left reset starts a command.
+  function automatic void check_status_read(int id);
+    bit real_read = rq_sel[id] && rq_trans[id][1] && !rq_write[id] && rq_size[id] == 3'd2;
+    bit command_since = t_leave > t_enter && t_ctrl_accepted >= t_leave;
+    if (!real_read || rq_addr[id] != ADDR_STATUS || rq_resp[id]) return;
+    if (t_enter < 0 || rq_t_addr[id] < t_enter + 3.0 * hclk_period || command_since) return;
+    status_reads_in_reset++;
+    if (rq_rdata[id][3:0] !== 4'h0)
+      fail($sformatf("STATUS 0x%01h read at %0.3f ns, %0.3f ns after the compute domain entered reset (BUSY must read 0 once the hclk side has seen the reset)",
+                     rq_rdata[id][3:0], rq_t_addr[id], rq_t_addr[id] - t_enter));
   endfunction
 
   function automatic void drive_address(int id);
@@ -726,6 +742,9 @@ module bgo_tb;
         rq_t_done[dp_id] = t_hedge;
         rq_done[dp_id] = 1'b1;
         if (smp_hresp) error_responses++;
+        if (rq_addr[dp_id] == ADDR_CTRL && rq_write[dp_id] && rq_sel[dp_id] && rq_trans[dp_id][1] && !smp_hresp)
+          t_ctrl_accepted = rq_t_addr[dp_id];
+        check_status_read(dp_id);
       end
       dp_id = ap_id;
       if (dp_id >= 0) rq_t_addr[dp_id] = t_hedge;
@@ -892,6 +911,24 @@ module bgo_tb;
     rst_pulse_len = len;
     rst_pulse_req = 1'b1;
     while (rst_pulse_req) tick();
+  endtask
+
+  // Delay rst_n by up to 7 clk cycles so that an hclk edge closely follows
+  // the edge at which the domain enters reset. At that phase the hclk side
+  // sees the reset latest.
+  task automatic align_rst_entry();
+    int best = 0;
+    real best_offset = hclk_period;
+    tick();
+    for (int k = 0; k < 8; k++) begin
+      real entry = $realtime - TICK_DELAY + (k + 2) * clk_period;
+      real offset = wrap(t_hedge - entry, hclk_period);
+      if (offset < best_offset) begin
+        best_offset = offset;
+        best = k;
+      end
+    end
+    tick(best);
   endtask
 
   task automatic wait_rst_done();
@@ -2023,11 +2060,28 @@ module bgo_tb;
     read_expect(ADDR_STATUS, 32'h0, 32'hF, "STATUS after rst_n in the factor step");
     set_pace(1'b1);
 
-    // during an apply pass, with Q rows already out
+    // during an apply pass, with Q rows already out and STATUS polled back
+    // to back across the reset
     start_command(full, 1'b1, 0.0, id);
     deadline = cycle + 40000;
     while (q_beat < 8 && qp_rows.size() > 0 && cycle < deadline) tick();
-    pulse_rst(rst_min_cycles);
+    begin
+      int polls[$];
+      int in_reset_before = status_reads_in_reset;
+      for (int k = 0; k < 24; k++) polls.push_back(ahb_push(HTRANS_NONSEQ, 1'b1, ADDR_STATUS, 1'b0, 3'd2, 32'h0));
+      while (rq_t_addr[polls[0]] < 0) htick();
+      htick(pick(rng_test, 1, 3));
+      align_rst_entry();
+      pulse_rst(rst_min_cycles);
+      ahb_wait(polls[polls.size() - 1]);
+      if (!rq_resp[polls[0]] && rq_rdata[polls[0]][0] !== 1'b1)
+        fail($sformatf("STATUS 0x%01h before rst_n in an apply pass, BUSY expected", rq_rdata[polls[0]][3:0]));
+      if (status_reads_in_reset - in_reset_before < 4)
+        fail("bench: fewer than four STATUS polls came 3 hclk cycles or more after the domain entered reset");
+      $write("STATUS polled across rst_n in an apply pass, ns after entry:");
+      foreach (polls[k]) $write(" %0.2f:%01h", rq_t_addr[polls[k]] - t_enter, rq_rdata[polls[k]][3:0]);
+      $display("");
+    end
     wait_rst_done();
     tb_idle = 1'b1;
     htick(8);
