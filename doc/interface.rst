@@ -278,6 +278,8 @@ of a change. A host that has seen its CTRL write complete with OKAY reads BUSY
 as 1 until the command has ended. This includes a read whose address phase is
 taken in the cycle in which the write completes. The read that first shows
 BUSY 0 after a command shows that command's final NOT_PD, FAILED and X_VALID.
+While the ``hclk`` side sees the compute domain in reset (section Resets),
+STATUS reads 0.
 
 A CTRL write refused for its bits alone (no step, or SELF or CLEAR without
 GRAM) ends with ERROR in 3 ``hclk`` cycles. Any other CTRL write completes
@@ -349,11 +351,11 @@ it. The ``hclk`` side sees the compute domain's reset at most 3 ``hclk``
 cycles after the domain enters it, so an access may still complete with the
 compute domain's answer (OKAY) up to 3 ``hclk`` cycles after that edge, and
 never later. A command accepted in this way is ended by the reset like any
-running command, and BUSY reads 0 once the reset is seen. The ``hclk`` side
-also sees the compute domain leave reset up to 3 ``hclk`` cycles late, and
-until then an access that needs the compute domain gets ERROR. A window write that
-ends with ERROR because of a compute reset may already have changed the
-factor memory, since the memory is not reset.
+running command. The ``hclk`` side also sees the compute domain leave reset up
+to 3 ``hclk`` cycles late, and until then an access that needs the compute
+domain gets ERROR. A window write that ends with ERROR because of a compute
+reset may already have changed the factor memory, since the memory is not
+reset.
 
 .. list-table:: effect of each reset
    :header-rows: 1

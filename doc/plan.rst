@@ -339,7 +339,10 @@ in reset. Commands and window accesses cross by a toggle handshake with
 two-flop synchronizers and held data. STATUS bits cross through a synchronizer
 each, every path bounded at one ``clk`` period. The BUSY that STATUS reports
 falls two ``clk`` cycles after busy falls, or after a compute reset clears the
-other bits, so NOT_PD, FAILED and X_VALID reach the ``hclk`` side first.
+other bits, so NOT_PD, FAILED and X_VALID reach the ``hclk`` side first. The
+STATUS read value is forced to 0 by the ``hclk`` side's synchronized copy of
+the compute reset, which arrives before the reported BUSY falls, so BUSY reads
+0 as soon as that side sees the reset.
 
 The minimum reset lengths in the interface document follow from the slower
 clock: two ``hclk`` edges for the synchronizer of ``rst_n`` into ``hclk``, two
@@ -577,46 +580,59 @@ the targets that it does not measure:
 RTL freeze
 ~~~~~~~~~~
 
-The RTL was frozen at commit ``9756608``. The first routed runs of both levels
-(tile-10, tile-11, top-09 to top-11) called for no change to it, since every
-miss they showed lay in the constraints, the floorplan or the flow. A later RTL
-change needs a reason from a report, a review or a failing test, recorded in
-``runs/``.
+The RTL was frozen at commit ``9756608``. A later change needs a reason from a
+report, a review or a failing test, and its record is kept in ``runs/``. The
+tile's RTL has not changed since the freeze. The top's changes:
 
-One change followed, at commit ``25eb617``. The sign-off rtl check of top-11
-could not pair 1,059 registers of the top's netlist with the RTL. Among the
-causes, the Q output block held the index of the pass's last word in an 18-bit
-register whose two low bits were always loaded with ones, and synthesis
-replaced them with constants. The block now holds the last row in 16 bits and
-appends the two ones in the compare. Its function is unchanged, and the bench,
-the one-lane build and the four-state check pass. The other causes were
-settled by synthesis settings of the top (``runs/top-14.rst``). The tile's RTL
-is unchanged.
+.. list-table::
+   :header-rows: 1
 
-A second change followed, at commits ``367aa31`` and ``b649d9b``: the BUSY that
-STATUS reports falls two ``clk`` cycles after the other STATUS bits settle, so
-that a host never reads BUSY 0 with an ended command's old bits. The fault was
-found in the crossing's design, and the assertion that holds the order fails 4
-of the 12 bench runs without the change (``runs/top-24.rst``). The tile's RTL
-is unchanged.
+   * - commit
+     - module
+     - change
+     - record
+   * - ``25eb617``
+     - ``bgo_qout``
+     - the last row of a pass is held in 16 bits and the two low bits of the
+       word index are appended in the compare, so that no register is loaded
+       with constants
+     - ``runs/top-14.rst``
+   * - ``367aa31``, ``b649d9b``
+     - ``bgo_ctrl``
+     - the BUSY that STATUS reports falls two ``clk`` cycles after the other
+       bits settle, held by the assertion ``status_bits_settled``
+     - ``runs/top-24.rst``
+   * - ``1c7948a``
+     - ``bgo_ahb``
+     - STATUS reads 0 while the ``hclk`` side sees the compute domain in reset
+     - ``runs/top-25.rst``
 
-Release 1.0
-~~~~~~~~~~~
+Releases
+~~~~~~~~
 
-Release 1.0 is commit ``dbd2c94``, tagged ``v1.0``. Its stage inputs are those
-of the clean rebuild at commit ``333900d`` (runs tile-12 and top-21), and its
-sign-off is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
-it, which passed at both levels with every own check
-(``runs/release-1.0.rst``). An ECO, a faster speed grade or a derivative starts
-from this commit and its scripts, with the frozen databases rebuilt by
-``make``. Release 1.0 has the STATUS fault described above.
+A release is a tagged commit from whose clean checkout ``make signoff
+SIGNOFF_FLAGS=--release`` passed at both levels with every own check. An ECO,
+a faster speed grade or a derivative starts from the newest release and its
+scripts.
 
-Release 1.1
-~~~~~~~~~~~
+.. list-table::
+   :header-rows: 1
 
-Release 1.1 is commit ``4c9cb5d``, tagged ``v1.1``, with the STATUS change. Its
-stage inputs are those of the clean rebuild at commit ``04807bf`` (runs tile-16
-and top-24), and its sign-off is ``make signoff SIGNOFF_FLAGS=--release`` from a
-clean checkout of it with that rebuild's build folder, which passed at both
-levels with every own check (``runs/release-1.1.rst``). An ECO, a faster speed grade or a derivative starts
-from this release and its scripts.
+   * - release
+     - commit
+     - tag
+     - layout runs
+     - record
+     - STATUS faults, mended in
+   * - 1.0
+     - ``dbd2c94``
+     - ``v1.0``
+     - tile-12, top-21
+     - ``runs/release-1.0.rst``
+     - order of BUSY and the other bits (1.1)
+   * - 1.1
+     - ``4c9cb5d``
+     - ``v1.1``
+     - tile-16, top-24
+     - ``runs/release-1.1.rst``
+     - BUSY after a compute reset (1.2)

@@ -53,7 +53,7 @@ reason = "the request and acknowledge toggles of the fabric handshake, each thro
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ctrl.status_busy", "u_ctrl.failed", "u_ctrl.not_pd", "u_ctrl.x_valid"]
-reason = "STATUS, each bit through a two-flop synchronizer of its own. The BUSY that STATUS reports (status_busy) falls two clk cycles after NOT_PD, FAILED and X_VALID last changed, and every path from clk to hclk is bounded at one clk period (1.25 ns) by the SDC, so the other bits reach their first stages at least 1.25 ns before BUSY can, and the hclk edge that first takes BUSY 0 takes the final bits. The assertion status_bits_settled in bgo_ctrl holds the two-cycle order in every bench run."
+reason = "STATUS, each bit through a two-flop synchronizer of its own. The BUSY that STATUS reports (status_busy) falls two clk cycles after NOT_PD, FAILED and X_VALID last changed, and every path from clk to hclk is bounded at one clk period (1.25 ns) by the SDC, so the other bits reach their first stages at least 1.25 ns before BUSY can, and the hclk edge that first takes BUSY 0 takes the final bits. The assertion status_bits_settled in bgo_ctrl holds the two-cycle order in every bench run. The STATUS read value is 0 while the fabric side's synchronized copy of the compute reset is set, which clears the four bits at once."
 
 [[crossing]]
 scheme = "reset"

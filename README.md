@@ -114,6 +114,9 @@ of 60.8 ps, which the stage `fix` was written for.
 
 Open:
 
+- The STATUS change of commit `1c7948a` (STATUS reads 0 while the `hclk` side
+  sees a compute reset) is not yet laid out or signed off; the table's
+  figures are from commit `04807bf`, before it.
 - Hold at the top is +3.8 ps at FF, in sign-off and in flat timing, on the
   input `ahb_hwdata[16]`, whose wire the stage `fix` rerouted while it repaired
   a neighbouring violation; no hold repair runs after that stage.
