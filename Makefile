@@ -113,7 +113,10 @@ $(eval $(call stage,bgo_top,ports,eco2,eco_ports))
 # clock pin within 10% of the slew limit at TT, are routed again, the clock nets above the SRAMs, with no
 # cell changed (run top-24).
 $(eval $(call stage,bgo_top,fix,ports,fix))
-$(eval $(call stage,bgo_top,final,fix,final))
+# Then the cells of every path within 10 ps of a setup miss at SS take their SLVT twins, with the
+# constraints read after the parasitics as sign-off reads them (run top-25).
+$(eval $(call stage,bgo_top,swap,fix,swap))
+$(eval $(call stage,bgo_top,final,swap,final))
 
 # global routing passes over the tile
 $(foreach level,bgo_tile bgo_top,$(foreach stage,grt eco,$(eval SUM_INPUTS_$(level)/$(stage) += flow/scripts/route_globally.tcl)))
@@ -127,6 +130,7 @@ SUM_INPUTS_bgo_top/eco += flow/scripts/extract.tcl
 SUM_INPUTS_bgo_top/eco2 += flow/scripts/extract.tcl
 SUM_INPUTS_bgo_top/ports += flow/scripts/extract.tcl
 SUM_INPUTS_bgo_top/fix += flow/scripts/extract.tcl
+SUM_INPUTS_bgo_top/swap += flow/scripts/extract.tcl
 
 # stage targets by level
 synth-tile: build/bgo_tile/synth.v
@@ -202,7 +206,7 @@ timing-tile timing-top: timing-%: build/bgo_%/placed.odb flow/scripts/report_tim
 # timing of each stage from placement on, in both sign-off modes, one session a mode
 # The summary lines of every stage are gathered in build/LEVEL/stage_timing.txt.
 STAGES_bgo_tile := placed cts grt routed eco final
-STAGES_bgo_top := placed cts grt routed eco eco2 fix final
+STAGES_bgo_top := placed cts grt routed eco eco2 fix swap final
 .PHONY: stage-timing
 stage-timing: build/bgo_tile/stage_timing.txt build/bgo_top/stage_timing.txt
 

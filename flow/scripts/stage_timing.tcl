@@ -6,7 +6,8 @@ if {$stage ni {placed}} {
 }
 source flow/scripts/load.tcl
 
-set spef_of {routed eco_routed.spef eco eco2_routed.spef eco2 ports_routed.spef final final.spef}
+set spef_of {routed eco_routed.spef eco eco2_routed.spef eco2 ports_routed.spef fix swap_before.spef swap swap_before.spef
+  final final.spef}
 if {$level eq "bgo_tile"} {
   dict set spef_of eco final.spef
 }
