@@ -194,7 +194,7 @@ the accepted smaller build. The cell counts of the first synthesis and the
 choice of LANES are recorded in the runs.
 
 The statement estimates the top at about 17,000 cells. The top synthesizes
-to 30,773 cells, most of the excess in the feeder's V and W row
+to 30,855 cells (run top-25), most of the excess in the feeder's V and W row
 registers and in the factor unit's own FMA and divider, so the top's planned
 size is taken as that measured count. The cell ceilings in the limits are
 twice each level's planned size, because synthesis settings alone move a count
@@ -636,3 +636,9 @@ scripts.
      - tile-16, top-24
      - ``runs/release-1.1.rst``
      - BUSY after a compute reset (1.2)
+   * - 1.2
+     - the commit tagged ``v1.2``
+     - ``v1.2``
+     - tile-16, top-25
+     - ``runs/release-1.2.rst``
+     - none known

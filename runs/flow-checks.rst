@@ -50,6 +50,14 @@ touched.
      - the top's port-stage database alone in a scratch folder (``BUILD_DIR``), top-24
      - ``fix.tcl``
      - ``fix: no detailed route report of the stages eco, eco2 or ports``, exit 1
+   * - swap stage, hold at FF through the swapped cells
+     - a name that is in no database added to the stage's list of swapped cells, swap.odb of top-25 in a
+       scratch folder (``BUILD_DIR``, ``SWAP_CHECK=fast``)
+     - ``swap.tcl``
+     - ``Error: swap.tcl, 90 swap: no cell u_qout/no_such_cell of /tmp/swapbad/swap_cells.txt in the design``,
+       exit 1. The first try passed with 8 cells counted, since a missing name was only a warning; the
+       check now stops on it. The hold margin itself was not seen to fail: no path of top-25 at FF is under
+       its 5 ps.
    * - parasitics of the flat design (``annotation.tcl``, in the clock insertion and flat timing checks)
      - the tile's SPEF given as the top's (``TOP_SPEF=build/bgo_tile/final.spef``), top-11
      - ``clock_insertion.tcl``

@@ -43,3 +43,5 @@ tile-16,bgo_tile,SIGNOFF PASS (clean rebuild),40.7,0.0,17.4,0,0,3557,27903,367aa
 top-24,bgo_top,SIGNOFF FAIL (one routing short; clock pin slew 60.8 ps),11.0,0.0,11.1,0,1,5488,44240,b649d9b
 top-24,bgo_top,SIGNOFF PASS (fix stage added),15.0,0.0,3.8,0,0,5488,44240,04807bf
 release-1.1,both,SIGNOFF PASS under --release (28 and 30 checks),15.0,0.0,3.8,0,0,5488,44240,4c9cb5d
+top-25,bgo_top,SIGNOFF FAIL (setup -16.2 ps from m_axis_tready),-16.2,-21.6,15.0,0,0,5502,44353,1c7948a
+top-25,bgo_top,SIGNOFF PASS (swap stage added),26.5,0.0,15.0,0,0,5502,44353,361ccff

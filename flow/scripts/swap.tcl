@@ -3,12 +3,15 @@
 # wire moves. Hold buffers and cells that are SLVT already are left as they are.
 # Sign-off picks the register whose clock arrival is nearest the mean as the reference of the port
 # budgets, with the parasitics read first. load.tcl reads the constraints before any parasitics, and in
-# run top-25 its reference at SS lay 72 ps earlier than sign-off's, so this stage reads the libraries,
-# the database and its parasitics first and the constraints last, one corner a session.
+# run top-25 the final stage's reference at SS lay 29 ps earlier than sign-off's, so this stage reads the
+# libraries, the database and its parasitics first and the constraints last, one corner a session.
 # With SWAP_CHECK=fast the script times hold at FF through the swapped cells of the stage's output
 # instead, and stops if any path there is under the hold margin.
 set level $::env(LEVEL)
 set build build/$level
+if {[info exists ::env(BUILD_DIR)]} {
+  set build $::env(BUILD_DIR)
+}
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count 8
 set corner slow
@@ -62,7 +65,11 @@ if {$corner eq "fast"} {
   close $file
   set pins {}
   foreach name $names {
-    lappend pins {*}[get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    set cell [get_cells -quiet $name]
+    if {[llength $cell] != 1} {
+      error "swap: no cell $name of $list_file in the design"
+    }
+    lappend pins {*}[get_pins -of_objects $cell -filter "direction == output"]
   }
   set worst ""
   if {[llength $pins]} {
