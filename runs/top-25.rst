@@ -158,9 +158,9 @@ are those of tile-16.
      - 183.8 ps (``s_axis_tdata[56]``)
      - 181.4 ps (``s_axis_tdata[56]``)
 
-After these runs ``flow/scripts/swap.tcl`` gained a corrected comment and the
-``BUILD_DIR`` setting of the other stages, with no change to what it does, so
-its stamp changed and ``make`` runs the stages ``swap`` and ``final`` and the
+After these runs ``flow/scripts/swap.tcl`` gained a corrected comment, the
+``BUILD_DIR`` setting of the other stages and a stop on a listed cell that is
+not in the design, none of which changes its result, so its stamp changed and ``make`` runs the stages ``swap`` and ``final`` and the
 GDS again; release 1.2 signs off that rebuild.
 
 Own checks
