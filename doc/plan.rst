@@ -637,7 +637,7 @@ scripts.
      - ``runs/release-1.1.rst``
      - BUSY after a compute reset (1.2)
    * - 1.2
-     - the commit tagged ``v1.2``
+     - ``ee14421``
      - ``v1.2``
      - tile-16, top-25
      - ``runs/release-1.2.rst``

@@ -45,3 +45,4 @@ top-24,bgo_top,SIGNOFF PASS (fix stage added),15.0,0.0,3.8,0,0,5488,44240,04807b
 release-1.1,both,SIGNOFF PASS under --release (28 and 30 checks),15.0,0.0,3.8,0,0,5488,44240,4c9cb5d
 top-25,bgo_top,SIGNOFF FAIL (setup -16.2 ps from m_axis_tready),-16.2,-21.6,15.0,0,0,5502,44353,1c7948a
 top-25,bgo_top,SIGNOFF PASS (swap stage added),26.5,0.0,15.0,0,0,5502,44353,361ccff
+release-1.2,both,SIGNOFF PASS under --release (28 and 30 checks),26.5,0.0,15.0,0,0,5502,44353,ee14421

@@ -27,14 +27,18 @@ sees a compute reset from commit `1c7948a` on. Releases 1.0 and 1.1 read BUSY
 1 for up to 3 `clk` cycles after that side had seen the reset, and the plan's
 section Releases lists each release with its STATUS faults.
 
-**Release 1.2** is the commit tagged `v1.2`, to be signed off by `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout with the build folder of runs
-tile-16 and top-25 (`runs/release-1.2.rst`). An ECO, another speed grade or a
-derivative starts from the newest release and its scripts.
+**Release 1.2** is commit `ee14421`, tagged `v1.2`, and both levels are signed
+off there. A clean checkout of that commit ran `make signoff
+SIGNOFF_FLAGS=--release` with the build folder of runs tile-16 and top-25,
+which gave SIGNOFF PASS under the release bars on `bgo_tile` (28 checks) and
+on `bgo_top` (30 checks) and passed every own check (`runs/release-1.2.rst`).
+An ECO, another speed grade or a derivative starts from the newest release and
+its scripts.
 
 ## Targets and results
 
-The figures come from runs tile-16 and top-25 at commit `361ccff`. The tile
+The figures come from runs tile-16 and top-25 at commit `361ccff`, and the
+release run of release 1.2 at commit `ee14421` gave the same. The tile
 is that of the clean rebuild at commit `04807bf`, whose stage inputs have not
 changed since, and the top was laid out again from synthesis after the STATUS
 change (`runs/top-25.rst`). The table `runs/runs.csv` and the records in
